@@ -1,0 +1,578 @@
+Channel sounding processor: design plan
+=======================================
+
+The channel sounding processor (CSP) keeps the channel estimates of
+neighbour-BSS station-streams for the beamforming weight engine. During
+coordinated sounding the PHY hands us the NDP replies on eight lanes, one per
+receive antenna. Each antenna partition de-rotates the tones by the station's
+predicted phase and delay, averages them in groups of eight, and moves its
+stored estimate toward the new measurement. The partitions also correlate the
+old estimate against the new measurement, and the top turns those sums into
+the next prediction. The weight engine reads an estimate back by
+station-stream.
+
+This document is the specification of the block. The ports, packets and
+observable behaviour are in the companion document *Channel sounding
+processor: interface*; this one gives the structure, the number formats and
+the arithmetic, which the reference model follows bit for bit.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Levels and parameters
+---------------------
+
+=========  ===========  =======================  ================
+level      module       instances                planned cells
+=========  ===========  =======================  ================
+top        ``csp_top``  1                        16,000
+partition  ``csp_ant``  8 (``u_ant0``-``u_ant7``)  26,000 each
+=========  ===========  =======================  ================
+
+The partition is hardened once and placed eight times. Lane ``i`` feeds
+``u_ant<i>``. ``STREAMS`` is the number of tracked station-streams, and so
+of entries in the top's table and of banks in each partition. It is a
+parameter of ``csp_top`` (default 8, range 6 to 12) and of ``csp_ant`` with
+the same default. The top instantiates the partitions without an override.
+A slot number is 4 bits wide at every boundary. The first synthesis decides
+``STREAMS``; see `Sizing`_.
+
+Clocks, modes and corners
+-------------------------
+
+============  ===================  ================  ===============================
+clock         period               setup / hold unc.  domain
+============  ===================  ================  ===============================
+``clk_core``  1.176 ns (850 MHz)   35 / 10 ps        everything but the ingress write side
+``clk_phy``   1.5625 ns (640 MHz)  45 / 10 ps        ingress write side only
+============  ===================  ================  ===============================
+
+The two clocks are asynchronous. In mode ``func`` both run at speed with
+``scan_en`` and ``test_mode`` low. In mode ``shift`` both run at 10 ns with
+``scan_en`` and ``test_mode`` high. Corners are the kit's SS (setup and hold),
+FF (hold) and TT (power and clock slew).
+
+The industrial grade is applied by a script that reads the installed kit when
+the build starts and only tightens it:
+
+==========================  ===========  ===========  ===========
+item                        SS           FF           TT
+==========================  ===========  ===========  ===========
+cell late derate            1.113        1.05         1.05
+cell early derate           0.95         0.95         0.95
+bank late derate            1.166        1.10         1.10
+bank early derate           0.90         0.90         0.90
+net derates                 1.05 / 0.95  1.05 / 0.95  1.05 / 0.95
+max transition, data        100 ps       100 ps       100 ps
+max transition, clock       60 ps        60 ps        60 ps
+==========================  ===========  ===========  ===========
+
+The SS late factor is 1.05 for on-chip variation times 1.06 for end of life.
+The banks have only a typical view, so they carry 10% on each side, with the
+end-of-life factor on top at SS (1.10 x 1.06 = 1.166). One session times both
+setup and hold at SS, so hold there also sees the aged capture clock; that is
+a few picoseconds pessimistic and we accept it.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_phy_n`` are active low and may be asserted at any
+time with respect to either clock. Both clocks must run while a reset is low.
+Each pin must stay low for at least **64 ``clk_phy`` cycles (100 ns)**. That
+covers the two synchronisers, the hand-shake between the FIFO sides below
+(about 4 ``clk_core`` plus 3 ``clk_phy`` cycles) and the partition reset
+pipeline (3 cycles), with a wide margin.
+
+Every register uses a synchronous reset, because the kit's scan flops have no
+asynchronous reset. The pins are sampled by two-flop synchronisers, so both
+the assertion and the release are synchronous inside each domain, and no
+control output of a running domain changes between its clock edges. In
+``test_mode`` the synchronisers are bypassed and the pins act directly as the
+internal resets, so that the tester controls them.
+
+One reset controller serves all eight lanes:
+
+* ``core_req`` is ``!rst_core_n`` through a two-flop synchroniser on
+  ``clk_core``; ``phy_req`` is ``!rst_phy_n`` through one on ``clk_phy``.
+* The write side (``clk_phy``) runs a four-state machine. **RUN**: normal.
+  It leaves for **STOP** when ``phy_req`` or ``core_req`` (crossed into
+  ``clk_phy``) is high. In STOP ``ing_ready`` is low on every lane and nothing
+  is written; the ``stopped`` flag is high. Once the read side's reset has
+  crossed back (``rd_rst`` seen on ``clk_phy``) it moves to **FLUSH**, where the
+  write pointers return to zero. When both requests have gone it moves to
+  **WAIT**, drops ``stopped``, and keeps ``ing_ready`` low until the read
+  side's release has crossed back; then RUN. A new request in WAIT returns it
+  to STOP.
+* The read side's reset ``rd_rst`` is ``stopped`` crossed into ``clk_core``.
+  While it is high the read pointers are zero and nothing is read, and its
+  rising edge tells dispatch that every lane's FIFO was flushed.
+* The core logic's reset is ``core_rst = core_req & rd_rst``. The core side is
+  therefore reset only after the write side has stopped accepting, and no beat
+  is accepted while the logic behind ``ing_ready`` is in reset. Beats accepted
+  before ``ing_ready`` fell are flushed.
+* Each partition's ``rst_core_n`` is ``!core_rst`` through a register next to
+  that partition. The partition registers it again at its pin and resets
+  everything on the following edge.
+
+With this order no pointer changes on one side while the other side reads it,
+and no Gray word is sampled across a reset jump. What each reset does, seen at
+the ports, is in the interface document.
+
+Number formats
+--------------
+
+===========================  =========  ==========================================
+quantity                     bits       format
+===========================  =========  ==========================================
+ingress sample I, Q          16 + 16    signed integers, I in ``[31:16]``
+tone index                   12         signed, -2048 to 2047
+phase                        24         unsigned turns, LSB 2^-24 turn
+slope                        24         signed turns per tone, LSB 2^-24
+de-rotated sample I, Q       18 + 18    signed
+tone group I, Q              14 + 14    signed, saturated to -8192..8191
+gain                         8          unsigned, value / 256 (1.0 only for a fresh word)
+correlation sum              40         signed, wraps modulo 2^40
+bank word                    64         (64,57) extended Hamming code word
+loop phase, rates            24         wraps modulo 2^24
+===========================  =========  ==========================================
+
+``>>>`` below is an arithmetic right shift (floor division by a power of two),
+and ``sat14(v)`` clamps ``v`` to ``[-8192, 8191]``.
+
+Partition
+---------
+
+The partition works on one stream of beats from the top, the tone bus, which
+carries tones already framed into replies and tagged with their slot, plus
+commands that keep its copy of each slot's context. Its pins are registered on
+both sides. The pipeline runs: pin register, rotator, grouper, update and
+correlation, banks; readout and reports go back out through the south pins.
+
+Slot state
+~~~~~~~~~~
+
+For each slot ``s`` the partition holds:
+
+=============  ==========================================================
+field          meaning
+=============  ==========================================================
+``fresh``      the bank holds no usable estimate; reset 1
+``extent``     words written since the slot was opened, 0 to 256; reset 0
+``phase``      predicted phase for the next reply (context)
+``slope``      predicted delay slope (context)
+``gain``       update gain for the slot's current age (context)
+``round``      the entry's round number (context)
+=============  ==========================================================
+
+Reply framing
+~~~~~~~~~~~~~
+
+The top has already framed the beats. A beat with ``tone_first`` closes any
+open reply as cut and opens a new one, which takes its slot and ``tone_known``
+from this beat and latches the slot's context, its ``fresh`` flag and its
+``extent`` at that moment. Later beats of the reply take nothing from
+``tone_slot`` or ``tone_known``. A beat with ``tone_last`` is the reply's last
+one, and the reply closes complete. ``tone_cut`` without a beat closes the
+open reply as cut. When ``tone_cut``, a beat and a command arrive in one
+cycle, they act in that order. A beat that arrives with no reply open and
+without ``tone_first`` is dropped.
+
+Beat ``b`` of a reply (counting from 0) belongs to tone group ``g = b / 8``,
+and groups ``2w`` and ``2w+1`` make bank word ``w``. Only whole words are
+stored: beats after the last complete word are dropped at the close. A reply
+may write at most 256 words. Its beat 4096 closes it as cut and is dropped,
+and so is every later beat until the next ``tone_first``. An unknown reply
+(``tone_known`` low on its first beat) is consumed at full rate, writes
+nothing and is not reported.
+
+When a known reply closes, its slot's ``extent`` becomes the larger of the
+old extent and the words it wrote. A complete close also clears the slot's
+``fresh`` flag, unless an OPEN, ABORT or REFRESH command for that slot arrived
+after the reply's first beat. A cut close leaves ``fresh`` as it was.
+
+Rotator
+~~~~~~~
+
+For a beat with tone index ``k`` and sample ``(xI, xQ)`` the rotator uses the
+phase and slope latched at the reply's first beat::
+
+    theta = (phase + slope * k) mod 2^24
+    n     = theta[23:14]                         (10-bit table index)
+    S(n)  = round(8191 * sin(2 * pi * n / 1024))
+    C(n)  = S((n + 256) mod 1024)
+    yI    = (xI * C(n) + xQ * S(n) + 4096) >>> 13
+    yQ    = (xQ * C(n) - xI * S(n) + 4096) >>> 13
+
+This multiplies the sample by ``exp(-j 2 pi theta)``. The results fit in 18
+signed bits. The RTL keeps ``theta`` in a phase accumulator that starts at
+``phase + slope * k0`` on the first beat and advances by ``slope`` times the
+step in tone index on each later beat, so that the null and DC gaps keep the
+right phase. Modulo 2^24 that is exactly the formula above. The table holds
+the quarter wave, 257 values of ``S(n)`` for ``n`` from 0 to 256, and the
+other quadrants come from its symmetry. The four products use the radix-4
+Booth multiplier ``csp_booth_mul``.
+
+Tone grouper
+~~~~~~~~~~~~
+
+Each group of eight de-rotated beats becomes one 14-bit I/Q pair::
+
+    gI = sat14((yI[8g] + ... + yI[8g+7] + 16) >>> 5)
+    gQ = sat14((yQ[8g] + ... + yQ[8g+7] + 16) >>> 5)
+
+That is the mean of the eight values divided by four and rounded. A group is
+in the lower band when the tone index of its first beat is negative, and in
+the upper band otherwise.
+
+Bank word and SEC-DED
+~~~~~~~~~~~~~~~~~~~~~
+
+A bank word holds two groups. The 57 data bits are::
+
+    d[13:0]  = group 2w,   Q        d[41:28] = group 2w+1, Q
+    d[27:14] = group 2w,   I        d[55:42] = group 2w+1, I
+    d[56]    = 0 (spare)
+
+They are stored as a (64,57) extended Hamming code word ``c[63:0]``. Bit
+positions 1 to 63 form a Hamming code: positions 1, 2, 4, 8, 16 and 32 hold
+check bits, and the data bits ``d[0]`` to ``d[56]`` go to the other positions
+in ascending order (``d[0]`` at 3, ``d[1]`` at 5, ``d[2]`` at 6, ``d[3]`` at 7,
+``d[4]`` at 9, and so on up to ``d[56]`` at 63). The check bit at position
+``2^i`` makes the XOR over all positions whose index has bit ``i`` set equal to
+zero. ``c[0]`` makes the XOR of all 64 bits zero.
+
+On a read the decoder forms the syndrome ``S`` (bit ``i`` is the XOR of all
+stored bits at positions with bit ``i`` set) and the overall parity ``P``:
+
+=========  =========  ==========================================
+``S``      ``P``      result
+=========  =========  ==========================================
+0          0          no error
+any        1          single error at position ``S`` (0 means ``c[0]``); corrected
+not 0      0          double error; nothing is corrected
+=========  =========  ==========================================
+
+Update and the bank frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For word ``w`` of a reply on slot ``s``, with the measured groups ``mA``
+(group ``2w``) and ``mB`` (group ``2w+1``), the update works in one of two
+ways.
+
+*Fresh word.* The slot was fresh when the reply opened, or ``w`` is at or
+beyond the extent latched then, or the read word has a double error. The new
+groups are the measurements, ``hA' = mA`` and ``hB' = mB`` (gain 1.0), and
+the word adds nothing to the correlation.
+
+*Tracking word.* Otherwise the bank is read and corrected, giving ``hA`` and
+``hB``. For each group, componentwise, with the gain ``G`` latched at the
+reply's first beat::
+
+    d  = m - h                                   (15-bit signed)
+    h' = sat14(h + ((d * G + 128) >>> 8))
+
+and the correlation adds ``conj(h) * m``::
+
+    cR = hI * mI + hQ * mQ
+    cI = hI * mQ - hQ * mI
+
+to the lower or upper sums, by the group's band.
+
+The new word is encoded and written back to the same address. The
+configuration's error injection acts here: when an injection is armed for this
+slot and word, the code word is XORed with a one in each enabled bit position
+before it is written, and the injection is disarmed.
+
+Each bank is single-ported, so the partition runs a 16-cycle frame for each
+word of a reply, which at one tone a cycle is exactly the time the word takes
+to arrive. The update uses two cycles of the frame: the read, issued in the
+cycle after the word's second group is complete, and the write-back, exactly
+8 cycles after the read. Between them the word goes through::
+
+    0 read address     3 subtract          6 add and saturate
+    1 register data    4 multiply          7 encode
+    2 decode, correct  5 final add         8 write address
+
+The other 14 cycles are free for readout. A readout of the bank that falls on
+an update cycle waits one cycle, and the readout pipeline absorbs that cycle,
+so its latency is fixed. Only a reply on the same slot competes with a
+readout, since every slot has its own bank.
+
+Correlation and reports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition keeps four sums for the open reply: lower real, lower
+imaginary, upper real and upper imaginary, each 40 bits wide and wrapping.
+They start at zero at each reply's first beat. When a known reply closes,
+after its last word has been accumulated, the partition queues a report:
+
+===========  ===============================================
+field        content
+===========  ===============================================
+slot         the reply's slot
+round        the round number latched at its first beat
+complete     1 when it closed with ``tone_last``
+extent       the slot's extent after the close
+sums         lower R, lower I, upper R, upper I
+===========  ===============================================
+
+A report leaves on the ``corr_`` pins as five beats in consecutive cycles,
+with at least three idle cycles before the next report. The queue holds two
+reports. A report that finds the queue full is dropped; that needs more than
+two closes within 16 cycles, which only replies shorter than 8 beats can
+cause. OPEN and ABORT commands remove the queued reports of their slot.
+
+Readout
+~~~~~~~
+
+A request names a slot and a word. The response comes exactly
+``RD_LATENCY = 7`` cycles after the request is on the partition's input pins,
+and carries both groups of the word, corrected, with one stale flag. The
+state is sampled when the bank is read:
+
+* beyond the extent (``w >= extent``): data zero, stale;
+* double error: data zero, stale;
+* the slot is fresh, or a reply is open on the slot: data as corrected, stale;
+* otherwise: data as corrected, not stale.
+
+The top sends at most one request every two cycles.
+
+Commands
+~~~~~~~~
+
+The top keeps each partition's context copy with commands on the
+``tone_cmd_`` pins. Their data layout is in the interface document.
+
+===========  ======================================================================
+command      action on slot ``s``
+===========  ======================================================================
+CONTEXT      load phase, slope, gain and round; an open reply keeps its latched copy
+OPEN         load the context, set ``fresh``, clear ``extent``, abort an open reply
+             on ``s`` without a report, remove queued reports of ``s``
+ABORT        abort an open reply on ``s`` without a report (its later beats are
+             dropped up to the next ``tone_first``), remove queued reports of ``s``
+REFRESH      set ``fresh``
+INJECT       arm the error injection for one word of ``s`` (replaces an armed one)
+===========  ======================================================================
+
+Top
+---
+
+The top's units sit along the spine from west to east: ingress, configuration
+decoder and dispatch at the west end, the per-partition registers along the
+spine, the entry table and drift tracker at its centre, and readout and egress
+at the east end.
+
+Ingress
+~~~~~~~
+
+Each lane has an asynchronous FIFO of 8 entries of 61 bits (data, tone index,
+tag, last). The write side runs on ``clk_phy``, the read side on ``clk_core``,
+and the pointers cross as 4-bit Gray counts through two-flop synchronisers.
+The storage is written on ``clk_phy`` and read through a multiplexer on
+``clk_core``, qualified by the synchronised write pointer.
+
+The depth comes from the pointer round trip. A write is seen by the read side
+after at most 3 ``clk_core`` cycles (2 synchroniser stages plus the phase),
+the read is taken in the next cycle, and the freed entry is seen by the write
+side after at most 3 ``clk_phy`` cycles. That is about 5.3 ``clk_phy`` cycles at
+the worst phase, in which the PHY can send 6 beats. Two spare entries make 8.
+The read side pops every cycle in which the FIFO is not empty, and drains at
+850 MHz what arrives at 640 MHz at most, so ``ing_ready`` never falls in
+sustained traffic.
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+Lane 0 beats whose tag is ``0xFFFF`` are configuration words. The decoder
+checks each packet's opcode and length and acts only on a whole, well-formed
+packet (see the interface document). An OPEN that finds the table full while
+an entry is draining holds lane 0's read side until that slot is free, at most
+80 ``clk_core`` cycles.
+
+Dispatch
+~~~~~~~~
+
+For each lane, dispatch takes one beat a cycle from the FIFO and never pauses.
+It compares the tag with every open entry in a fixed two-cycle pipeline, and
+frames the replies: a beat opens a new reply (``tone_first``) when no reply is
+open on the lane, after a beat with ``last``, or when its tag, its match
+result (known, slot) differ from the previous beat's or its tone index does not
+rise. ``tone_last`` follows ``ing_last``. A lane-0 configuration beat sends
+``tone_cut`` to partition 0 when a reply is open there.
+
+When a read-side reset flushes the FIFOs with the core running (``rst_phy_n``
+alone), dispatch sends ``tone_cut`` on every lane with an open reply and then
+drops that lane's beats until the reply's end shows: a beat with ``last``
+(dropped), or a beat whose tag differs or whose tone index does not rise
+(which opens a new reply as usual). The reply is thus reported as cut and its
+remainder is not stored.
+
+Each partition's tone bus passes two registers in the top, the second next to
+the partition, and the same number on every lane, so that a command reaches
+all partitions in the same cycle. A command is placed on the bus behind every
+beat that was matched against the table before the command's change.
+
+Entry table
+~~~~~~~~~~~
+
+``STREAMS`` entries, entry ``s`` using slot ``s`` in every partition:
+
+===============  ======  =====================================================
+field            bits    meaning
+===============  ======  =====================================================
+state            2       free, open, draining
+tag              16      station-stream tag
+lifetime         8       rounds after which readouts are stale
+age              8       rounds since the last complete reply, saturating at 255
+round            8       round number, counts ticks, wraps
+extent_max       9       longest extent reported by any partition since OPEN
+loop_fresh       1       no complete round since OPEN
+phase, slope     24, 24  prediction for the next reply
+phase_rate,      24, 24  advance per round
+slope_rate
+===============  ======  =====================================================
+
+OPEN takes the lowest free slot. CLOSE turns the entry to draining: its tag
+stops matching at once, ABORT goes to every partition, a readout of it ends,
+tracker work on it is dropped, and reports for it are ignored. The slot is
+free again 64 ``clk_core`` cycles later, which covers every report and
+write-back still in flight.
+
+Drift tracker
+~~~~~~~~~~~~~
+
+The tracker collects the partitions' reports per entry: which partitions have
+reported, the round of the first report, whether any round differed, whether
+any report was cut, whether a partition reported twice, and the four sums
+added over the partitions (40 bits, wrapping). A report also raises the
+entry's ``extent_max``. When all eight partitions have reported, the tracker
+decides:
+
+1. A round differed: REFRESH goes to every partition for the slot, because
+   the lanes wrote with different predictions. The loop is left alone.
+2. Otherwise, a cut report or a repeated partition: the round is skipped.
+3. Otherwise the round is complete: ``age`` returns to 0, and
+
+   a. when ``loop_fresh`` is set, the loop state stays zero and
+      ``loop_fresh`` clears (the banks were fresh, the sums are zero);
+   b. else when ``max(|LR+UR|, |LI+UI|) <= floor * 2^16``, the loop update is
+      skipped and the prediction stays on its trajectory;
+   c. else the loop is updated as below.
+
+   CONTEXT then goes to every partition with the new gain.
+
+The collection then starts empty. Skipping a weak round, rather than zeroing
+the loop, keeps the prediction in the phase reference of the stored estimate.
+
+**Errors.** ``L = (LR, LI)``, ``U = (UR, UI)``::
+
+    e_phase = angle(L + U)
+    e_slope = angle(U) - angle(L)      (0 when L or U is zero)
+
+as signed 24-bit turns, from one iterative CORDIC used three times.
+
+**CORDIC.** For a vector ``(X, Y)`` of 40-bit values:
+
+1. Normalise: take the smallest ``n >= 0`` for which both ``X >>> n`` and
+   ``Y >>> n`` lie in ``[-2^22, 2^22 - 1]``; ``x0 = X >>> n``, ``y0 = Y >>> n``.
+2. Pre-rotate: when ``x0 < 0``, ``x = -x0``, ``y = -y0``, ``z = 2^23``;
+   otherwise ``x = x0``, ``y = y0``, ``z = 0``.
+3. For ``i`` from 0 to 23, all at once: when ``y >= 0``,
+   ``x += y >>> i``, ``y -= x >>> i``, ``z += A[i]``; otherwise
+   ``x -= y >>> i``, ``y += x >>> i``, ``z -= A[i]``. ``z`` wraps modulo
+   2^24; ``x`` and ``y`` need 26 bits.
+4. The angle is ``z``. ``A[i] = round(atan(2^-i) / (2 pi) * 2^24)``.
+
+**Loop.** With the shifts from the LOOP packet, modulo 2^24::
+
+    phase      += e_phase >>> kp_phase
+    phase_rate += e_phase >>> ki_phase
+    slope      += e_slope >>> kp_slope
+    slope_rate += e_slope >>> ki_slope
+
+**Tick.** At each sounding-round tick every open entry, in slot order, takes
+``age = min(age + 1, 255)``, ``round += 1``, ``phase += phase_rate`` and
+``slope += slope_rate``, and CONTEXT goes to every partition with
+``gain = gains[min(age, 7)]``. A missed round therefore still advances the
+prediction along its rates.
+
+The partition keeps ``e_slope`` in turns across the two band centres, about
+2,000 tones apart for a full reply, so the slope gains include a factor of
+about 2^-11; the reset value of ``kp_slope`` is 12.
+
+Readout and egress
+~~~~~~~~~~~~~~~~~~
+
+The readout engine serves one request at a time. It reads word ``w`` of the
+entry's slot in all eight partitions at once, at most every other cycle, and
+gets the eight responses back in the same cycle after a fixed round trip. Each
+word gives two egress beats. An egress FIFO of 16 beats, with credits for the
+reads in flight, keeps one beat a cycle going while ``we_egr_ready`` is high.
+
+Sizing
+------
+
+The partition's cell count is dominated by the seventeen multipliers (four in
+the rotator, four in the two update datapaths, eight in the correlation and
+the slope product) and by the context copy, and barely moves with
+``STREAMS``, which adds a bank and 64 context bits per slot. The top grows
+with ``STREAMS`` through the entry table and the tracker's collections. The
+first synthesis counts both levels and sets ``STREAMS``; the count and the
+choice are recorded in the run records.
+
+Floorplan
+---------
+
+The partition is about 140 x 125 um at 53% utilisation of standard cells
+after scan insertion plus macros over the core. Its pins sit on its south
+edge with the clock pin in the middle. The banks stand in two rows of four
+across the north part, each R0, each with a pin channel of about 10 um on its
+west side for its control and hold buffers. The update and correlation
+datapath sits directly south of the banks, and the rotator and grouper next
+to the south pins, so data runs pins, rotator, grouper, update, banks and
+back. The partition routes on M1 to M6, with its supply pins on M6.
+
+The top is about 640 x 320 um. ``u_ant0`` to ``u_ant3`` (R0) form the north
+row and ``u_ant4`` to ``u_ant7`` (MX) the south row, so every pin edge faces
+the spine, with channels of at most 12 um. The ingress pins are on the west
+edge and the egress pins on the east edge, in the orders of the pin files. The
+top routes signals on M1 to M7 and keeps every third M7 track (k = 0, 3, 6 and
+so on, offset 0.016 um, pitch 0.064 um, from the die's west edge) empty for
+the SoC's MAC-to-PHY buses. M8 and M9 carry only power.
+
+Clock trunks run on M5 and M6 in the partition and on M6 and M7 at the top,
+at least 90% of their length. The top's tree takes each partition clock pin
+as a sink with the partition's insertion delay.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 and M6 straps and a macro grid
+over the banks, with the M6 straps symmetric about the horizontal centre line
+so that R0 and MX copies present the same strap positions. The top adds M8
+horizontal and M9 vertical straps and reaches the partitions' M6 pins through
+via stacks whose M7 landings sit on unreserved tracks only. The SoC feeds each
+rail from 16 um bumps every 50 um, offset by 25 um between VDD and VSS. Each
+bank is taken at 3 mW. The 2% static IR budget per rail is split into 0.3% in
+the partition and 1.7% at the top, since the two drops add.
+
+Budgets
+-------
+
+==========================  ===================================================
+item                        budget
+==========================  ===================================================
+logic per stage             about 18 levels of LVT cells at SS with the grade
+update loop                 8 cycles from read to write-back, stage split above
+partition port timing       35% of the period inside the partition, 65% in the top
+SLVT                        at most 25% of cells at each level
+ingress FIFO                8 entries: round trip of 6 beats plus 2 spare
+readout latency             ``RD_LATENCY`` = 7 cycles at the partition pins
+reply time                  a 3,984-tone reply, first tone in to last report
+                            beat out, within 4,100 cycles (about 3,984 plus
+                            the pipeline and the five report beats)
+hold into banks             about 50 ps at every corner, room for five buffers
+                            an input in each pin channel
+==========================  ===================================================
