@@ -260,13 +260,19 @@ module csp_ant #(
   logic [3:0] readout_slot;
   logic [7:0] readout_word;
 
+  // Fresh words never read their bank, so uninitialised contents are never used.
+  // The readout still keeps clear of that cycle, which keeps its latency fixed.
+  logic update_read;
+
+  assign update_read = word_done & ~word_fresh;
+
   csp_ant_store #(
     .STREAMS (STREAMS)
   ) u_store (
     .clk               (clk_core),
     .reset             (reset),
     .gate_test         (gate_test),
-    .update_read       (word_done),
+    .update_read       (update_read),
     .update_write      (write_next),
     .update_slot       (word_slot),
     .update_word       (word_index),
