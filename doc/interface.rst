@@ -128,13 +128,15 @@ code    name      N    header ``[15:0]``   arguments
                                            ``[31:24]`` lane mask
 ======  ========  ===  ==================  ================================================
 
-The header's ``[31:24]`` is the code and ``[23:16]`` is ``N``. A packet is
-malformed when its code is unknown, when ``N`` differs from the table, when
+The header's ``[31:24]`` is the code and ``[23:16]`` is ``N``. The packet's
+final word (the header when ``N`` is 0, else argument ``N``) must carry
+``ing_last``. A packet is malformed when its code is unknown, when ``N`` differs from the table, when
 ``ing_last`` comes before the header and ``N`` words, or when the word after
 the last argument lacks ``ing_last``. It is cut when a beat with another tag
 arrives on lane 0 before its end, or when a reset flushes lane 0. A malformed
 or cut packet has no effect at all; the decoder then ignores words up to and
-including the next one with ``ing_last``. Packet words need not be back to
+including the next one with ``ing_last`` (when the faulty word carries it,
+the packet ends there). An INJECT whose lane mask is zero does nothing. Packet words need not be back to
 back.
 
 After a core reset the table is empty, the gains for ages 0 to 7 are 32, 64,
@@ -230,7 +232,11 @@ Partition ports
 ---------------
 
 ``csp_ant`` has its pins on its south edge. Every input is registered at its
-pin and every output comes from a register. All pins are on ``clk_core``.
+pin, apart from the static ``scan_en`` and ``test_mode``, and every output
+comes from a register. All pins are on ``clk_core``. After ``rst_core_n``
+rises, the first cycle at the pins is still taken as reset, because of the pin
+register; the partition accepts beats, commands and requests from the second
+cycle on.
 
 =====================  =====  ===  ================================================================
 port                   width  dir  meaning

@@ -187,9 +187,14 @@ and so is every later beat until the next ``tone_first``. An unknown reply
 nothing and is not reported.
 
 When a known reply closes, its slot's ``extent`` becomes the larger of the
-old extent and the words it wrote. A complete close also clears the slot's
+old extent and the words it wrote. A word that the reply wrote beyond the old
+extent counts as written only once its write-back is done, so a readout in
+between reads it as beyond the extent. A complete close also clears the slot's
 ``fresh`` flag, unless an OPEN, ABORT or REFRESH command for that slot arrived
-after the reply's first beat. A cut close leaves ``fresh`` as it was.
+after the reply's first beat. A cut close leaves ``fresh`` as it was. A complete reply of fewer than 16
+beats writes no word and still clears ``fresh``. An OPEN or ABORT that meets
+an open reply stops it at once, but words that were already complete still
+go through the update and are written back.
 
 Rotator
 ~~~~~~~
@@ -282,7 +287,9 @@ to the lower or upper sums, by the group's band.
 The new word is encoded and written back to the same address. The
 configuration's error injection acts here: when an injection is armed for this
 slot and word, the code word is XORed with a one in each enabled bit position
-before it is written, and the injection is disarmed.
+before it is written, and the injection is disarmed. A partition holds one
+armed injection, and a new INJECT replaces it. When both positions name the
+same bit, that bit is inverted once.
 
 Each bank is single-ported, so the partition runs a 16-cycle frame for each
 word of a reply, which at one tone a cycle is exactly the time the word takes
@@ -318,10 +325,12 @@ sums         lower R, lower I, upper R, upper I
 ===========  ===============================================
 
 A report leaves on the ``corr_`` pins as five beats in consecutive cycles,
-with at least three idle cycles before the next report. The queue holds two
-reports. A report that finds the queue full is dropped; that needs more than
-two closes within 16 cycles, which only replies shorter than 8 beats can
-cause. OPEN and ABORT commands remove the queued reports of their slot.
+with at least three idle cycles before the next report. A close is recorded when it happens, and its report is queued once the last
+word's correlation is in, 13 cycles later, in the order of the closes. The
+queue holds two reports. A report that finds the queue full is dropped; that
+needs more than two closes within 16 cycles, which only replies shorter than
+8 beats can cause. OPEN and ABORT commands remove the waiting and queued
+reports of their slot, but not one that has started to leave.
 
 Readout
 ~~~~~~~
@@ -333,7 +342,8 @@ state is sampled when the bank is read:
 
 * beyond the extent (``w >= extent``): data zero, stale;
 * double error: data zero, stale;
-* the slot is fresh, or a reply is open on the slot: data as corrected, stale;
+* the slot is fresh, or a reply is open on the slot (from its first beat
+  until its last write-back): data as corrected, stale;
 * otherwise: data as corrected, not stale.
 
 The top sends at most one request every two cycles.
@@ -342,7 +352,10 @@ Commands
 ~~~~~~~~
 
 The top keeps each partition's context copy with commands on the
-``tone_cmd_`` pins. Their data layout is in the interface document.
+``tone_cmd_`` pins. Their data layout is in the interface document. A
+partition reset clears every slot's context to zero, sets ``fresh``, clears
+``extent``, the open reply, the report queue and the armed injection, and
+leaves the bank contents as they are.
 
 ===========  ======================================================================
 command      action on slot ``s``
@@ -406,7 +419,7 @@ When a read-side reset flushes the FIFOs with the core running (``rst_phy_n``
 alone), dispatch sends ``tone_cut`` on every lane with an open reply and then
 drops that lane's beats until the reply's end shows: a beat with ``last``
 (dropped), or a beat whose tag differs or whose tone index does not rise
-(which opens a new reply as usual). The reply is thus reported as cut and its
+(which opens a new reply as usual), or a configuration beat on lane 0. The reply is thus reported as cut and its
 remainder is not stored.
 
 Each partition's tone bus passes two registers in the top, the second next to
@@ -434,7 +447,10 @@ phase_rate,      24, 24  advance per round
 slope_rate
 ===============  ======  =====================================================
 
-OPEN takes the lowest free slot. CLOSE turns the entry to draining: its tag
+OPEN takes the lowest free slot, and sends OPEN to every partition with
+phase, slope and round zero and the gain for age 0. When no slot is free but
+one is draining, the OPEN waits and then takes the first slot to come free.
+CLOSE turns the entry to draining: its tag
 stops matching at once, ABORT goes to every partition, a readout of it ends,
 tracker work on it is dropped, and reports for it are ignored. The slot is
 free again 64 ``clk_core`` cycles later, which covers every report and
@@ -463,10 +479,18 @@ decides:
 
    CONTEXT then goes to every partition with the new gain.
 
-The collection then starts empty. Skipping a weak round, rather than zeroing
+The collection then starts empty. Only a decision, an OPEN or CLOSE of the
+entry and a core reset empty it; a tick does not, so a round that some lanes
+missed usually ends as "a round differed". A round update sends CONTEXT with
+the gain for age 0. Every report of an open entry raises its
+``extent_max``, whether the round is used or not. Decisions run one entry at a
+time, lowest slot first, and a tick waits until the tracker is idle. A report
+that arrives for an entry whose round is complete but not yet decided waits in
+the partition's input buffer and counts towards the next round. Skipping a weak round, rather than zeroing
 the loop, keeps the prediction in the phase reference of the stored estimate.
 
-**Errors.** ``L = (LR, LI)``, ``U = (UR, UI)``::
+**Errors.** ``L = (LR, LI)``, ``U = (UR, UI)``, and ``L + U`` is summed
+modulo 2^40, for the floor test as well::
 
     e_phase = angle(L + U)
     e_slope = angle(U) - angle(L)      (0 when L or U is zero)
@@ -484,6 +508,11 @@ as signed 24-bit turns, from one iterative CORDIC used three times.
    ``x -= y >>> i``, ``y += x >>> i``, ``z -= A[i]``. ``z`` wraps modulo
    2^24; ``x`` and ``y`` need 26 bits.
 4. The angle is ``z``. ``A[i] = round(atan(2^-i) / (2 pi) * 2^24)``.
+
+The errors are signed 24-bit values, so a shift of 24 to 31 leaves only
+their sign. The normalisation only scales down, so a vector below 2^22 keeps
+its own precision: (1, 0) gives an angle about 0.027 turn off. The floor
+keeps such small sums out of the loop.
 
 **Loop.** With the shifts from the LOOP packet, modulo 2^24::
 
