@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_place
+
+# Placed abstract for the top
+# Occupied layers are blocked whole, since the top never routes over a partition below M7.
+write_abstract_lef -bloat_occupied_layers [file join $results_dir $level.lef]
