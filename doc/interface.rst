@@ -65,10 +65,14 @@ Ingress
 
 A reply is a run of beats on one lane with one tag and rising tone indices,
 closed by a beat with ``ing_last``. Lanes are independent and need not start
-or end together. Each lane accepts up to one beat per ``clk_phy`` cycle, and
-``ing_ready`` stays high in sustained traffic; it is low only during and just
-after a reset (see `Resets`_), and on lane 0 while an OPEN waits for a
-draining slot.
+or end together. Each lane accepts up to one beat per ``clk_phy`` cycle, and ``ing_ready`` stays
+high in sustained traffic. It is low only during and just after a reset (see
+`Resets`_), and on lane 0 while the configuration decoder is full. The decoder
+buffers four words and hands each packet to the table, which takes 3
+``clk_core`` cycles for a command, 3 + ``STREAMS`` for a TICK, and up to 80 for
+an OPEN that waits for a draining slot. Packets whose headers are at least 24
+``clk_phy`` cycles apart never hold lane 0, so the MAC spaces its packets that
+far during sounding.
 
 A reply ends as *cut* rather than complete when the next beat on its lane has
 a different tag or a tone index that does not rise, when a configuration beat
@@ -133,8 +137,8 @@ final word (the header when ``N`` is 0, else argument ``N``) must carry
 ``ing_last``. A packet is malformed when its code is unknown, when ``N`` differs from the table, when
 ``ing_last`` comes before the header and ``N`` words, or when the word after
 the last argument lacks ``ing_last``. It is cut when a beat with another tag
-arrives on lane 0 before its end, or when a reset flushes lane 0. A malformed
-or cut packet has no effect at all; the decoder then ignores words up to and
+arrives on lane 0 before its end, or when a reset flushes lane 0. A packet is well formed only with exactly ``1 + N`` words and ``ing_last`` on
+its final word alone. A malformed or cut packet has no effect at all; the decoder then ignores words up to and
 including the next one with ``ing_last`` (when the faulty word carries it,
 the packet ends there). An INJECT whose lane mask is zero does nothing. Packet words need not be back to
 back.
@@ -207,9 +211,9 @@ Resets
 Each reset pin must be held low for at least 64 ``clk_phy`` cycles (100 ns),
 with both clocks running.
 
-**rst_phy_n alone.** Every lane's ``ing_ready`` falls within 4 ``clk_phy``
-cycles of the pin, and beats accepted before that but not yet taken by
-dispatch are discarded. Every lane's reply in progress is cut, and the rest of
+**rst_phy_n alone.** Every lane's ``ing_ready`` falls within 4 ``clk_phy`` cycles
+of the pin, and beats accepted before that, the one accepted at the edge where
+``ing_ready`` falls included, but not yet taken by dispatch are discarded. Every lane's reply in progress is cut, and the rest of
 it is dropped up to its end (a beat with ``last``, a new tag or a tone index
 that does not rise). A configuration packet in progress on lane 0 is dropped.
 The table, the predictions, the banks and any response in progress are kept.

@@ -87,14 +87,17 @@ pipeline (3 cycles), with a wide margin.
 Every register uses a synchronous reset, because the kit's scan flops have no
 asynchronous reset. The pins are sampled by two-flop synchronisers, so both
 the assertion and the release are synchronous inside each domain, and no
-control output of a running domain changes between its clock edges. In
-``test_mode`` the synchronisers are bypassed and the pins act directly as the
-internal resets, so that the tester controls them.
+control output of a running domain changes between its clock edges. In ``test_mode`` the synchronisers are bypassed and the pins act directly as the
+internal resets, so that the tester controls them: the write side runs while
+both pins are high, the read side and the write pointers are reset while
+either is low, and the core logic while ``rst_core_n`` is low.
 
 One reset controller serves all eight lanes:
 
 * ``core_req`` is ``!rst_core_n`` through a two-flop synchroniser on
   ``clk_core``; ``phy_req`` is ``!rst_phy_n`` through one on ``clk_phy``.
+  ``!rst_core_n`` also has a synchroniser of its own on ``clk_phy``, so that
+  ``ing_ready`` falls within 4 ``clk_phy`` cycles of either pin.
 * The write side (``clk_phy``) runs a four-state machine. **RUN**: normal.
   It leaves for **STOP** when ``phy_req`` or ``core_req`` (crossed into
   ``clk_phy``) is high. In STOP ``ing_ready`` is low on every lane and nothing
@@ -104,6 +107,9 @@ One reset controller serves all eight lanes:
   **WAIT**, drops ``stopped``, and keeps ``ing_ready`` low until the read
   side's release has crossed back; then RUN. A new request in WAIT returns it
   to STOP.
+* ``stopped`` rises one ``clk_phy`` cycle after ``ing_ready`` falls, on the
+  edge after the FIFOs' ready registers have turned, so that a fast
+  ``clk_core`` can't see the stop while ``ing_ready`` is still high.
 * The read side's reset ``rd_rst`` is ``stopped`` crossed into ``clk_core``.
   While it is high the read pointers are zero and nothing is read, and its
   rising edge tells dispatch that every lane's FIFO was flushed.
