@@ -15,6 +15,20 @@ sdc = ["constraints/csp_ant.sdc"]
 name = "shift"
 sdc = ["constraints/csp_ant.sdc"]
 
+# The partition keeps 35% of the period on each side; the top takes 65%.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
