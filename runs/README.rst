@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack figures are in picoseconds at SS with the grade, from the
+flow's own timing unless the row says sign-off. Clocks are ideal before the
+clock tree. The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - a96d80f
+     - both
+     - synthesis
+     - -32 (ant), -34 (top), estimates
+     - -235, -700
+     - n/a
+     - n/a
+     - n/a
+     - 8,435 (ant, banks included), 8,183 (top)
+   * - `r02 <r02_first_placement.rst>`_
+     - d5e65ed
+     - csp_ant
+     - placement
+     - +62.6
+     - 0
+     - +5.1
+     - not routed
+     - not routed
+     - 8,435 cells and banks at synthesis; 52.8% of the core on the scan netlist
+   * - `r02 <r02_first_placement.rst>`_
+     - d5e65ed
+     - csp_top
+     - placement
+     - -127.2
+     - -1,924
+     - +12.7
+     - not routed
+     - not routed
+     - 75.1% of the spine's free area placed
+   * - `r03 <r03_function_checks.rst>`_
+     - 859a708
+     - csp_ant
+     - sign-off lock, design, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
