@@ -6,7 +6,7 @@
 // back as reports once the correlation sums hold their last word. Every
 // input is registered at its pin and every output comes from a register.
 module csp_ant #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -11,7 +11,7 @@ module csp_ant_tb;
   import csp_model_pkg::*;
 
   // The partition is instantiated with its default slot count, which this must match.
-  localparam int STREAMS = 8;
+  localparam int STREAMS = 12;
   localparam int SETTLE = 48;
   localparam int CLOSE_SPACING = 24;
   localparam int FOREVER = 32'h7fffffff;
@@ -139,8 +139,11 @@ module csp_ant_tb;
 
   // monitors
   readout_t    readouts[$];
-  slot_state_t slot_history[STREAMS][$];
-  word_state_t word_history[STREAMS][BANK_WORDS][$];
+
+  // The histories are sized for 16 slots rather than STREAMS. Verilator 5.046 drops a
+  // push_back through a variable index into an array of queues whose size is not a power of two.
+  slot_state_t slot_history[MAX_SLOTS][$];
+  word_state_t word_history[MAX_SLOTS][BANK_WORDS][$];
   int          last_close_cycle = -1000;
   int          close_before_last = -1000;
   int          inject_used_cycle = -1000;
@@ -148,6 +151,7 @@ module csp_ant_tb;
   logic [39:0] report_beats_seen[5];
   int          report_beat_count = 0;
   int          report_count = 0;
+  int          report_start_cycle = -1000;
   int          report_end_cycle = -1000;
   int          readouts_checked = 0;
   int          readouts_strict = 0;
@@ -524,6 +528,7 @@ module csp_ant_tb;
       if (pin_cycle - report_end_cycle < 4)
         fail($sformatf("only %0d idle cycles between reports", pin_cycle - report_end_cycle - 1));
       report_beat_count = 0;
+      report_start_cycle = pin_cycle;
     end else if (report_beat_count == 0) begin
       fail("report beat without corr_first");
       return;
@@ -581,6 +586,12 @@ module csp_ant_tb;
     command_next.slot = 4'(slot);
     command_next.data = data;
     command_pending = 1;
+  endfunction
+
+  // ABORT or OPEN by turns, both of which purge the slot's reports
+  function automatic void post_purge(int slot, int turn);
+    if (turn % 2 == 0) post_command(CMD_ABORT, slot, '0);
+    else post_command(CMD_OPEN, slot, context_data(24'h0, 24'h0, 8'd83, 8'd16));
   endfunction
 
   function automatic void post_readout(int slot, int word);
@@ -842,7 +853,7 @@ module csp_ant_tb;
     if (report_count != reports_before) fail("a report came for an aborted reply");
     read_all(3, 33);
 
-    // ABORT of other slots, one of them beyond STREAMS, leaves the reply alone
+    // ABORT of other slots, and of slot 15 beyond STREAMS, leaves the reply alone
     reports_before = report_count;
     fork
       send_reply(3, 1, -256, 300);
@@ -851,6 +862,8 @@ module csp_ant_tb;
         put_command(CMD_ABORT, 11, '0);
         idle(50);
         put_command(CMD_ABORT, 4, '0);
+        idle(50);
+        put_command(CMD_ABORT, 15, '0);
       end
     join
     drain();
@@ -892,20 +905,20 @@ module csp_ant_tb;
     read_all(3, 9);
 
     // a waiting report is removed by ABORT or OPEN of its own slot only
-    open_slot(5, 24'h0, 0, 80, 16);
-    open_slot(6, 24'h0, 0, 81, 16);
+    open_slot(4, 24'h0, 0, 80, 16);
+    open_slot(5, 24'h0, 0, 81, 16);
     for (int variant = 0; variant < 4; variant++) begin
       drain();
       reports_before = report_count;
-      send_reply(5, 1, -16, 32);
-      send_reply(6, 1, 3, 1);
+      send_reply(4, 1, -16, 32);
+      send_reply(5, 1, 3, 1);
       while (report_beat_count == 0) next_cycle();
       idle(1);
       case (variant)
-        0: put_command(CMD_ABORT, 6, '0);
-        1: put_command(CMD_OPEN, 6, context_data(24'h0, 24'h0, 8'd82, 8'd16));
-        2: put_command(CMD_ABORT, 7, '0);
-        default: put_command(CMD_REFRESH, 6, '0);
+        0: put_command(CMD_ABORT, 5, '0);
+        1: put_command(CMD_OPEN, 5, context_data(24'h0, 24'h0, 8'd82, 8'd16));
+        2: put_command(CMD_ABORT, 3, '0);
+        default: put_command(CMD_REFRESH, 5, '0);
       endcase
       idle(40);
       if (report_count - reports_before != (variant < 2 ? 1 : 2))
@@ -913,30 +926,62 @@ module csp_ant_tb;
                        report_count - reports_before, variant));
     end
 
-    // slots beyond STREAMS alias nothing
-    open_slot(1, 24'h0, 0, 30, 100);
+    // An ABORT or OPEN removes the report of a close until the report starts to
+    // leave. The report is queued 13 cycles after the close, so a command up to
+    // then must remove it, and one after its first beat must not.
+    for (int offset = 0; offset <= 20; offset++) begin
+      int close_cycle, command_cycle;
+      drain();
+      reports_before = report_count;
+      send_reply(4, 1, -16, 31, 0);
+      space_close();
+      if (offset == 0) post_purge(4, offset);
+      put_beat(0, 1, 1, 4, 15);
+      close_cycle = pin_cycle;
+      if (offset > 0) begin
+        idle(offset - 1);
+        post_purge(4, offset);
+        next_cycle();
+      end
+      command_cycle = pin_cycle;
+      idle(40);
+      if (offset <= 13 && report_count != reports_before)
+        fail($sformatf("a report left although its slot was purged %0d cycles after the close",
+                       offset));
+      if (report_start_cycle > close_cycle && report_start_cycle <= command_cycle &&
+          report_count != reports_before + 1)
+        fail($sformatf("a report was lost to a purge %0d cycles after the close, once it had started",
+                       offset));
+    end
+
+    // Slots beyond STREAMS alias nothing. Slot 13 is beyond STREAMS at every
+    // allowed value, and lands on slot 5 if its top bit is lost or on slot 1 if it wraps at 12.
+    open_slot(1, 24'h0, 0, 29, 100);
+    open_slot(5, 24'h0, 0, 30, 100);
     set_channel(7000.0, -0.0004, 0.5, 0.3, '0, 0);
     send_reply(1, 1, -64, 128);
+    send_reply(5, 1, -64, 128);
     drain();
-    put_command(CMD_OPEN, 9, context_data(24'h400000, 24'h0, 8'd99, 8'd1));
-    put_command(CMD_REFRESH, 9, '0);
-    put_command(CMD_CONTEXT, 9, context_data(24'h400000, 24'h0, 8'd98, 8'd2));
-    put_command(CMD_INJECT, 9, inject_data(0, 5, 1, 9, 1));
-    for (int op = 5; op < 8; op++) put_command(op, 1, context_data(24'h400000, 24'h0, 8'd97, 8'd3));
-    send_reply(9, 1, -64, 128);
+    put_command(CMD_OPEN, 13, context_data(24'h400000, 24'h0, 8'd99, 8'd1));
+    put_command(CMD_REFRESH, 13, '0);
+    put_command(CMD_CONTEXT, 13, context_data(24'h400000, 24'h0, 8'd98, 8'd2));
+    put_command(CMD_INJECT, 13, inject_data(0, 5, 1, 9, 1));
+    for (int op = 5; op < 8; op++) put_command(op, 5, context_data(24'h400000, 24'h0, 8'd97, 8'd3));
+    send_reply(13, 1, -64, 128);
     send_reply(15, 1, -64, 64);
     drain();
     read_all(1, 9);
-    read_words(9, 0, 9);
+    read_words(5, 0, 9);
+    read_words(13, 0, 9);
     fork
-      send_reply(1, 1, -64, 128);
+      send_reply(5, 1, -64, 128);
       begin
         idle(40);
-        put_command(CMD_ABORT, 9, '0);
+        put_command(CMD_ABORT, 13, '0);
       end
     join
     drain();
-    read_all(1, 9);
+    read_all(5, 9);
   endtask
 
   task automatic run_inject();
