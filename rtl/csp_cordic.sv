@@ -1,8 +1,10 @@
 // Iterative vectoring CORDIC: angle of a 40-bit vector in 2^-24 turns.
 // A start pulse samples which shifts bring both components into 23 bits, the
 // next three cycles pick the smallest, normalise and pre-rotate into the right
-// half plane, and 24 iterations follow, one per cycle. The angle is valid with
-// done, 28 cycles after start; vec_x and vec_y must hold for the first three.
+// half plane, and 24 iterations follow. Each iteration takes two cycles, the
+// shifts in the first and the additions in the second, since the shifter and
+// the adders do not fit one cycle. The angle is valid with done, 52 cycles
+// after start; vec_x and vec_y must hold for the first three.
 module csp_cordic (
   input  logic        clk,
   input  logic        rst,
@@ -26,13 +28,14 @@ module csp_cordic (
   logic        normalising;
   logic        rotating;
   logic        iterating;
+  logic        adding;
   logic [4:0]  shift;
   logic [4:0]  iteration;
   logic [25:0] x;
   logic [25:0] y;
   logic [23:0] z;
   logic [23:0] step;
-  logic [23:0] next_step;
+  logic [23:0] table_step;
 
   // Both x >>> n and y >>> n fit in 23 signed bits
   function automatic logic fits(input logic [39:0] value, input int n);
@@ -60,28 +63,27 @@ module csp_cordic (
   logic [22:0] scaled_y;
   logic [22:0] normal_x;
   logic [22:0] normal_y;
+  logic        negate;
+  logic        negative;
 
   assign scaled_x = 23'($signed(vec_x) >>> shift);
   assign scaled_y = 23'($signed(vec_y) >>> shift);
 
-  // One micro-rotation
+  // Micro-rotation operands
+  logic [25:0] term_x;
+  logic [25:0] term_y;
   logic [25:0] shifted_x;
   logic [25:0] shifted_y;
 
-  assign shifted_x = $signed(x) >>> iteration;
-  assign shifted_y = $signed(y) >>> iteration;
-
-  // The step of the next iteration is looked up a cycle ahead
-  logic [4:0] next_iteration;
-
-  assign next_iteration = iterating ? iteration + 5'd1 : 5'd0;
+  assign term_x = $signed(x) >>> iteration;
+  assign term_y = $signed(y) >>> iteration;
 
   csp_cordic_rom u_rom (
-    .index (next_iteration),
-    .angle (next_step)
+    .index (iteration),
+    .angle (table_step)
   );
 
-  // Registered copies of the phase drive the wide datapath selects
+  // Sequence
   always_comb begin
     phase_next = phase;
     if (start) begin
@@ -92,7 +94,7 @@ module csp_cordic (
         NORMALISE: phase_next = ROTATE;
         ROTATE: phase_next = ITERATE;
         ITERATE: begin
-          if (iteration == 5'd23) begin
+          if (adding && (iteration == 5'd23)) begin
             phase_next = IDLE;
           end
         end
@@ -107,16 +109,19 @@ module csp_cordic (
       normalising <= 1'b0;
       rotating <= 1'b0;
       iterating <= 1'b0;
+      adding <= 1'b0;
       done <= 1'b0;
     end else begin
       phase <= phase_next;
       normalising <= (phase_next == NORMALISE);
       rotating <= (phase_next == ROTATE);
       iterating <= (phase_next == ITERATE);
+      adding <= iterating && !adding;
       done <= (phase == ITERATE) && (phase_next == IDLE);
     end
   end
 
+  // Datapath
   always_ff @(posedge clk) begin
     if (start) begin
       for (int n = 0; n < 17; n++) begin
@@ -128,35 +133,33 @@ module csp_cordic (
       shift <= smallest;
     end
 
-    step <= next_step;
-
+    // A vector in the left half plane is stored inverted, and the pre-rotation
+    // only adds the one that completes the negation.
     if (normalising) begin
-      normal_x <= scaled_x;
-      normal_y <= scaled_y;
+      negate <= scaled_x[22];
+      normal_x <= scaled_x ^ {23{scaled_x[22]}};
+      normal_y <= scaled_y ^ {23{scaled_x[22]}};
+    end
+
+    // A subtracted operand is stored inverted and takes its carry in the add
+    // cycle, so the adders see no select. y keeps its sign between the cycles.
+    if (iterating && !adding) begin
+      shifted_x <= term_x ^ {26{!y[25]}};
+      shifted_y <= term_y ^ {26{y[25]}};
+      step <= table_step ^ {24{y[25]}};
+      negative <= y[25];
     end
 
     if (rotating) begin
       iteration <= 5'd0;
-      if (normal_x[22]) begin
-        x <= -26'($signed(normal_x));
-        y <= -26'($signed(normal_y));
-        z <= 24'h800000;
-      end else begin
-        x <= 26'($signed(normal_x));
-        y <= 26'($signed(normal_y));
-        z <= 24'h000000;
-      end
-    end else if (iterating) begin
+      x <= 26'($signed(normal_x)) + 26'(negate);
+      y <= 26'($signed(normal_y)) + 26'(negate);
+      z <= {negate, 23'd0};
+    end else if (adding) begin
       iteration <= iteration + 5'd1;
-      if (!y[25]) begin
-        x <= x + shifted_y;
-        y <= y - shifted_x;
-        z <= z + step;
-      end else begin
-        x <= x - shifted_y;
-        y <= y + shifted_x;
-        z <= z - step;
-      end
+      x <= x + shifted_y + 26'(negative);
+      y <= y + shifted_x + 26'(!negative);
+      z <= z + step + 24'(negative);
     end
   end
 

@@ -105,7 +105,8 @@ module csp_dispatch #(
     logic               dropping;
     logic [15:0]        prev_tag;
     logic [11:0]        prev_tone;
-    logic [STREAMS-1:0] prev_match;
+    logic               prev_known;
+    logic [3:0]         prev_slot;
 
     assign tag  = stage_tag[16*lane +: 16];
     assign tone = stage_tone[12*lane +: 12];
@@ -128,7 +129,8 @@ module csp_dispatch #(
     assign rising    = $signed(tone) > $signed(prev_tone);
     assign same_tag  = tag == prev_tag;
     assign continues = same_tag && rising;
-    assign first     = !open || !continues || (match != prev_match);
+    // Open tags are unique, so the slot and known flag stand for the whole match
+    assign first     = !open || !continues || ({known, slot} != {prev_known, prev_slot});
 
     if (lane == 0) begin : g_config
       assign config_word[lane] = stage_valid[lane] && (tag == CONFIG_TAG);
@@ -158,7 +160,8 @@ module csp_dispatch #(
       if (stage_valid[lane]) begin
         prev_tag   <= tag;
         prev_tone  <= tone;
-        prev_match <= match;
+        prev_known <= known;
+        prev_slot  <= slot;
       end
     end
 

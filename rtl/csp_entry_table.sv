@@ -107,6 +107,11 @@ module csp_entry_table #(
   logic [INDEX_BITS-1:0] hit_slot;
   logic [INDEX_BITS-1:0] target_slot;
   context_t              advanced;
+  context_t              current;
+  logic [7:0]            current_lifetime;
+  context_t              context_write;
+  logic                  aged_write;
+  logic                  extent_above;
 
   function automatic logic slot_open(input logic [1:0] entry [STREAMS], input logic [3:0] slot);
     return (32'(slot) < STREAMS) && (entry[slot[INDEX_BITS-1:0]] == STATE_OPEN);
@@ -120,14 +125,14 @@ module csp_entry_table #(
     logic        context_clk;
     logic        raise;
     context_t    held;
+    logic        held_aged;
     logic [15:0] held_tag;
     logic [7:0]  held_lifetime;
 
     assign opened = write_open && (free_slot == INDEX_BITS'(s));
     assign closed = write_close && (hit_slot == INDEX_BITS'(s));
     assign updated = write_update && (target_slot == INDEX_BITS'(s));
-    assign raise = ext_valid && (ext_slot == 4'(s)) && (state[s] == STATE_OPEN)
-        && (ext_value > extent[s]);
+    assign raise = ext_valid && (ext_slot == 4'(s)) && (state[s] == STATE_OPEN) && extent_above;
 
     always_ff @(posedge clk_core) begin
       if (core_rst) begin
@@ -177,9 +182,9 @@ module csp_entry_table #(
       .gated_clk   (context_clk)
     );
 
-    // An opened entry starts with a zero prediction
     always_ff @(posedge context_clk) begin
-      held <= opened ? '{loop_fresh: 1'b1, default: '0} : advanced;
+      held <= context_write;
+      held_aged <= aged_write;
     end
 
     assign contexts[s] = held;
@@ -188,9 +193,23 @@ module csp_entry_table #(
     assign entry_state[2*s +: 2] = state[s];
     assign entry_tag[16*s +: 16] = tag[s];
     assign entry_extent[9*s +: 9] = extent[s];
-    assign entry_aged[s] = (state[s] == STATE_OPEN) && (held.age > lifetime[s]);
+    assign entry_aged[s] = (state[s] == STATE_OPEN) && held_aged;
     assign entry_loop_fresh[s] = held.loop_fresh;
   end
+
+  // Extent raise, compared once for the reported slot
+  always_comb begin
+    extent_above = 1'b0;
+    for (int slot = 0; slot < STREAMS; slot++)
+      if (ext_slot == 4'(slot))
+        extent_above = ext_value > extent[slot];
+  end
+
+  // Context write, shared by all entries
+  // The aged flag is kept with the context, since age and lifetime change only
+  // when the context is written. An opened entry has age 0 and is not aged.
+  assign context_write = advanced;
+  assign aged_write = advanced.age > current_lifetime;
 
   // Gains and loop settings
   always_ff @(posedge clk_core) begin
@@ -274,8 +293,8 @@ module csp_entry_table #(
   sequencer_t            sequencer;
   sequencer_t            sequencer_next;
   logic [INDEX_BITS-1:0] read_slot;
-  context_t              current;
   logic [7:0]            advanced_gain;
+  logic                  target_open;
 
   // The entry to change is read one cycle ahead: the round result's slot
   // while idle, the next slot of a tick walk otherwise
@@ -289,25 +308,73 @@ module csp_entry_table #(
     end
   end
 
+  // The same adders serve a tick, a round update and an OPEN. The operands are
+  // registered with the context read, and for an OPEN the context is read as
+  // zero and nothing is added, so the adders see no select on either side.
+  logic        ticking;
+  logic        updating;
+  logic [23:0] phase_step;
+  logic [23:0] slope_step;
+  logic [23:0] phase_rate_step;
+  logic [23:0] slope_rate_step;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      ticking <= 1'b0;
+      updating <= 1'b0;
+    end else begin
+      ticking <= sequencer_next == SEQ_TICK;
+      updating <= sequencer_next == SEQ_ROUND;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     target_slot <= read_slot;
-    current <= contexts[read_slot];
+    phase_step <= '0;
+    slope_step <= '0;
+    phase_rate_step <= '0;
+    slope_rate_step <= '0;
+    if (sequencer == SEQ_LOOKUP) begin
+      current <= '0;
+    end else begin
+      for (int slot = 0; slot < STREAMS; slot++) begin
+        if (read_slot == INDEX_BITS'(slot)) begin
+          current <= contexts[slot];
+          current_lifetime <= lifetime[slot];
+          if (sequencer_next == SEQ_TICK) begin
+            phase_step <= contexts[slot].phase_rate;
+            slope_step <= contexts[slot].slope_rate;
+          end
+        end
+      end
+    end
+    if (sequencer_next == SEQ_ROUND) begin
+      phase_step <= round_phase;
+      slope_step <= round_slope;
+      phase_rate_step <= round_phase_rate;
+      slope_rate_step <= round_slope_rate;
+    end
+  end
+
+  always_comb begin
+    target_open = 1'b0;
+    for (int slot = 0; slot < STREAMS; slot++)
+      if (target_slot == INDEX_BITS'(slot))
+        target_open = state[slot] == STATE_OPEN;
   end
 
   always_comb begin
     advanced = current;
-    if (sequencer == SEQ_TICK) begin
+    advanced.phase = current.phase + phase_step;
+    advanced.slope = current.slope + slope_step;
+    advanced.phase_rate = current.phase_rate + phase_rate_step;
+    advanced.slope_rate = current.slope_rate + slope_rate_step;
+    if (ticking) begin
       advanced.age = (current.age == 8'd255) ? 8'd255 : current.age + 8'd1;
       advanced.round = current.round + 8'd1;
-      advanced.phase = current.phase + current.phase_rate;
-      advanced.slope = current.slope + current.slope_rate;
     end else begin
       advanced.age = 8'd0;
-      advanced.loop_fresh = 1'b0;
-      advanced.phase = current.phase + round_phase;
-      advanced.slope = current.slope + round_slope;
-      advanced.phase_rate = current.phase_rate + round_phase_rate;
-      advanced.slope_rate = current.slope_rate + round_slope_rate;
+      advanced.loop_fresh = !updating;
     end
     advanced_gain = gains[(advanced.age > 8'd7) ? 3'd7 : advanced.age[2:0]];
   end
@@ -419,7 +486,7 @@ module csp_entry_table #(
       end
 
       SEQ_TICK: begin
-        if (state[target_slot] == STATE_OPEN) begin
+        if (target_open) begin
           write_update = 1'b1;
           next_valid = 8'hFF;
         end

@@ -29,12 +29,12 @@ module csp_ingress_fifo (
   localparam int WIDTH = 61;
 
   logic [3:0]       wr_ptr;
-  logic [3:0]       wr_ptr_next;
+  logic [3:0]       wr_ptr_step;
   logic [3:0]       wr_gray;
   logic [3:0]       rd_gray_sync;
   logic [3:0]       rd_ptr_sync;
   logic             push;
-  logic [3:0]       fill_next;
+  logic [3:0]       fill;
 
   logic [3:0]       rd_ptr;
   logic [3:0]       rd_ptr_next;
@@ -48,15 +48,15 @@ module csp_ingress_fifo (
 
   // Write pointer
   assign push        = ing_valid & ing_ready;
-  assign wr_ptr_next = wr_ptr + {3'd0, push};
+  assign wr_ptr_step = wr_ptr + 4'd1;
 
   always_ff @(posedge clk_phy) begin
     if (wr_flush) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
-    end else begin
-      wr_ptr  <= wr_ptr_next;
-      wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+    end else if (push) begin
+      wr_ptr  <= wr_ptr_step;
+      wr_gray <= wr_ptr_step ^ (wr_ptr_step >> 1);
     end
   end
 
@@ -72,10 +72,12 @@ module csp_ingress_fifo (
   assign rd_ptr_sync[1] = rd_ptr_sync[2] ^ rd_gray_sync[1];
   assign rd_ptr_sync[0] = rd_ptr_sync[1] ^ rd_gray_sync[0];
 
-  assign fill_next = wr_ptr_next - rd_ptr_sync;
+  // The fill is formed from registers alone, so the ing_valid pin only picks
+  // between the two comparisons on its way to ing_ready.
+  assign fill = wr_ptr - rd_ptr_sync;
 
   always_ff @(posedge clk_phy) begin
-    ing_ready <= wr_run & (fill_next != 4'd8);
+    ing_ready <= wr_run & (push ? (fill != 4'd7) : (fill != 4'd8));
   end
 
   // Storage

@@ -1,8 +1,9 @@
 // Readout and egress engine, serving one weight engine request at a time.
-// The tag is looked up in the cycle after acceptance, and the entry's words are then
-// requested from all partitions at most every other cycle while the egress FIFO has
-// room for every word in flight. Each response word fills one FIFO entry and leaves as
-// two beats, and a miss, an unwritten entry or a close ends with one zero, stale, last beat.
+// The request is registered at the pins and its tag is looked up in the next cycle.
+// The entry's words are then requested from all partitions at most every other cycle
+// while the egress FIFO has room for every word in flight. Each response word fills
+// one FIFO entry and leaves as two beats, and a miss, an unwritten entry or a close
+// ends with one zero, stale, last beat.
 module csp_readout #(
   parameter int STREAMS = 8
 ) (
@@ -35,15 +36,17 @@ module csp_readout #(
   localparam logic [1:0] ENTRY_OPEN = 2'd1;
   localparam int         ENTRIES    = 8;
 
-  localparam logic [2:0] IDLE   = 3'd0;
-  localparam logic [2:0] LOOKUP = 3'd1;
-  localparam logic [2:0] FETCH  = 3'd2;
-  localparam logic [2:0] FINISH = 3'd3;
-  localparam logic [2:0] DRAIN  = 3'd4;
+  localparam logic [1:0] IDLE   = 2'd0;
+  localparam logic [1:0] FETCH  = 2'd1;
+  localparam logic [1:0] FINISH = 2'd2;
+  localparam logic [1:0] DRAIN  = 2'd3;
 
-  logic [2:0]         state;
-  logic [2:0]         state_next;
+  logic [1:0]         state;
+  logic [1:0]         state_next;
+  logic               request_taken;
   logic [15:0]        request_tag;
+  logic               lookup;
+  logic [STREAMS-1:0] read_match;
 
   logic [STREAMS-1:0] match;
   logic               hit;
@@ -83,6 +86,22 @@ module csp_readout #(
   logic [223:0]       beat_data;
   logic               output_clk;
 
+  // Request pin registers
+  // The tag is sampled at every edge, so it holds the accepted tag in the cycle
+  // after the transfer, which is the look-up cycle.
+  always_ff @(posedge clk_core) begin
+    if (core_rst)
+      request_taken <= 1'b0;
+    else
+      request_taken <= we_req_valid & we_req_ready;
+  end
+
+  always_ff @(posedge clk_core) begin
+    request_tag <= we_req_tag;
+  end
+
+  assign lookup = (state == IDLE) && request_taken;
+
   // Tag look-up
   for (genvar slot = 0; slot < STREAMS; slot++) begin : g_match
     assign match[slot] = (entry_state[2*slot +: 2] == ENTRY_OPEN) && (entry_tag[16*slot +: 16] == request_tag);
@@ -104,7 +123,12 @@ module csp_readout #(
   assign hit = |match;
 
   // Request sequencing
-  assign slot_open = entry_state[2*rd_req_slot +: 2] == ENTRY_OPEN;
+  always_comb begin
+    slot_open = 1'b0;
+    for (int slot = 0; slot < STREAMS; slot++)
+      if (read_match[slot] && entry_state[2*slot +: 2] == ENTRY_OPEN)
+        slot_open = 1'b1;
+  end
   assign credit    = ({1'b0, in_flight} + {1'b0, used}) < 5'(ENTRIES);
   assign issue     = (state == FETCH) && slot_open && (next_word != extent) && credit && !rd_req_valid;
   assign response  = rd_resp_valid && (in_flight != 4'd0);
@@ -113,8 +137,7 @@ module csp_readout #(
   always_comb begin
     state_next = state;
     case (state)
-      IDLE:    if (we_req_valid && we_req_ready) state_next = LOOKUP;
-      LOOKUP:  state_next = FETCH;
+      IDLE:    if (request_taken) state_next = FETCH;
       FETCH:   if (!slot_open || next_word == extent) state_next = FINISH;
       FINISH:  if (in_flight == 4'd0 && (!short_end || used != 4'(ENTRIES))) state_next = DRAIN;
       DRAIN:   if (we_egr_valid && we_egr_ready && we_egr_last) state_next = IDLE;
@@ -132,9 +155,9 @@ module csp_readout #(
       in_flight    <= '0;
     end else begin
       state        <= state_next;
-      we_req_ready <= state_next == IDLE;
+      we_req_ready <= (state_next == IDLE) && !(we_req_valid && we_req_ready);
       rd_req_valid <= issue;
-      if (state == LOOKUP) begin
+      if (state == IDLE) begin
         next_word <= '0;
         received  <= '0;
       end else begin
@@ -146,9 +169,8 @@ module csp_readout #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (we_req_valid && we_req_ready)
-      request_tag <= we_req_tag;
-    if (state == LOOKUP) begin
+    if (lookup) begin
+      read_match  <= match;
       rd_req_slot <= match_slot;
       extent      <= hit ? match_extent : 9'd0;
       aged        <= match_aged;

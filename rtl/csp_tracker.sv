@@ -1,9 +1,11 @@
 // Drift tracker: collects the partitions' correlation reports per entry and
-// turns each complete set of eight into a round decision. Every partition has
-// an assembly register and a one-message buffer, and the buffers are served
-// round-robin into the entries' collections through four shared adders. One
-// engine decides the rounds of complete entries in slot order, runs the CORDIC
-// for the loop errors and hands REFRESH or the loop deltas to the sequencer.
+// turns each complete set of eight into a round decision. Each partition has one
+// register set for its latest report. The sets are served round-robin, one report
+// a cycle: a header stage checks the entry and records which partitions reported,
+// and four field stages then add the sums into the entry's collection one field
+// after the other, each field before the partition's next report can replace it.
+// One engine decides the rounds of complete entries in slot order, runs the
+// CORDIC for the loop errors and hands REFRESH or the loop deltas to the sequencer.
 module csp_tracker #(
   parameter int STREAMS = 8
 ) (
@@ -55,69 +57,54 @@ module csp_tracker #(
     logic [3:0] slot;
   } header_t;
 
-  typedef struct packed {
-    header_t     header;
-    logic [39:0] lower_real;
-    logic [39:0] lower_imag;
-    logic [39:0] upper_real;
-    logic [39:0] upper_imag;
-  } message_t;
+  logic [STREAMS-1:0] entry_open;
 
-  function automatic logic is_open(input logic [2*STREAMS-1:0] state, input logic [3:0] slot);
-    return (32'(slot) < STREAMS) && (state[2*slot +: 2] == STATE_OPEN);
+  for (genvar s = 0; s < STREAMS; s++) begin : g_open
+    assign entry_open[s] = entry_state[2*s +: 2] == STATE_OPEN;
+  end
+
+  function automatic logic slot_flag(input logic [STREAMS-1:0] flags, input logic [3:0] slot);
+    logic flag;
+    flag = 1'b0;
+    for (int s = 0; s < STREAMS; s++)
+      if (slot == 4'(s))
+        flag = flags[s];
+    return flag;
   endfunction
 
   //--------------------------------------------------------------------------
-  // Assembly and input buffers
+  // Report registers
   //--------------------------------------------------------------------------
 
-  logic [PARTITIONS-1:0][2:0] beat_count;
-  logic [PARTITIONS-1:0]      buffer_full;
-  logic [PARTITIONS-1:0]      buffer_load;
-  logic [PARTITIONS-1:0]      buffer_free;
-  logic [PARTITIONS-1:0][3:0] pending_slot;
-  message_t                   buffer [PARTITIONS];
+  // A set is taken by a new report only once the header stage has freed it. A
+  // report that waits for its entry's decision keeps the set, and a newer report
+  // of that partition is lost.
+  logic [STREAMS-1:0]              complete;
+  logic                            head_valid;
+  logic [2:0]                      head_partition;
+  logic                            head_free;
+
+  logic [PARTITIONS-1:0][2:0]      beat_count;
+  logic [PARTITIONS-1:0]           pending;
+  logic [PARTITIONS-1:0]           taking;
+  logic [PARTITIONS-1:0]           header_load;
+  logic [PARTITIONS-1:0]           freeing;
+  logic [PARTITIONS-1:0][3:0]      report_slot;
+  header_t                         headers [PARTITIONS];
+  logic [39:0]                     sums    [PARTITIONS][4];
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_input
     logic [39:0] beat;
-    logic        header_load;
-    logic [2:0]  sum_load;
     logic        header_clk;
-    logic [2:0]  sum_clk;
-    logic        buffer_clk;
     header_t     held_header;
-    logic [39:0] held_sum [3];
-    message_t    stored;
 
     assign beat = corr_data[40*p +: 40];
-    assign header_load = corr_valid[p] && corr_first[p];
-
-    // A full buffer keeps its message, so a newer one that finds it full is lost
-    assign buffer_load[p] = corr_valid[p] && !corr_first[p] && (beat_count[p] == 3'd4)
-        && (!buffer_full[p] || buffer_free[p]);
-
-    for (genvar k = 0; k < 3; k++) begin : g_sum
-      logic [39:0] value;
-
-      assign sum_load[k] = corr_valid[p] && !corr_first[p] && (beat_count[p] == 3'(k + 1));
-
-      csp_clock_gate u_sum_gate (
-        .clk         (clk_core),
-        .enable      (sum_load[k]),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk[k])
-      );
-
-      always_ff @(posedge sum_clk[k]) begin
-        value <= beat;
-      end
-
-      assign held_sum[k] = value;
-    end
+    assign freeing[p] = head_free && (head_partition == 3'(p));
+    assign header_load[p] = corr_valid[p] && corr_first[p] && (!pending[p] || freeing[p]);
 
     csp_clock_gate u_header_gate (
       .clk         (clk_core),
-      .enable      (header_load),
+      .enable      (header_load[p]),
       .test_enable (scan_en),
       .gated_clk   (header_clk)
     );
@@ -126,35 +113,48 @@ module csp_tracker #(
       held_header <= beat[21:0];
     end
 
-    csp_clock_gate u_buffer_gate (
-      .clk         (clk_core),
-      .enable      (buffer_load[p]),
-      .test_enable (scan_en),
-      .gated_clk   (buffer_clk)
-    );
+    for (genvar k = 0; k < 4; k++) begin : g_sum
+      logic        sum_load;
+      logic        sum_clk;
+      logic [39:0] value;
 
-    always_ff @(posedge buffer_clk) begin
-      stored <= {held_header, held_sum[0], held_sum[1], held_sum[2], beat};
+      assign sum_load = corr_valid[p] && !corr_first[p] && taking[p]
+          && (beat_count[p] == 3'(k + 1));
+
+      csp_clock_gate u_sum_gate (
+        .clk         (clk_core),
+        .enable      (sum_load),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+      );
+
+      always_ff @(posedge sum_clk) begin
+        value <= beat;
+      end
+
+      assign sums[p][k] = value;
     end
 
-    assign buffer[p] = stored;
-    assign pending_slot[p] = buffer_full[p] ? stored.header.slot : held_header.slot;
+    assign headers[p] = held_header;
+    assign report_slot[p] = header_load[p] ? beat[3:0] : held_header.slot;
 
     always_ff @(posedge clk_core) begin
       if (core_rst) begin
         beat_count[p] <= 3'd0;
-        buffer_full[p] <= 1'b0;
+        pending[p] <= 1'b0;
+        taking[p] <= 1'b0;
       end else begin
-        if (header_load) begin
+        if (corr_valid[p] && corr_first[p]) begin
           beat_count[p] <= 3'd1;
+          taking[p] <= header_load[p];
         end else if (corr_valid[p] && (beat_count[p] != 3'd0)) begin
           beat_count[p] <= (beat_count[p] == 3'd4) ? 3'd0 : beat_count[p] + 3'd1;
         end
 
-        if (buffer_load[p]) begin
-          buffer_full[p] <= 1'b1;
-        end else if (buffer_free[p]) begin
-          buffer_full[p] <= 1'b0;
+        if (header_load[p]) begin
+          pending[p] <= 1'b1;
+        end else if (freeing[p]) begin
+          pending[p] <= 1'b0;
         end
       end
     end
@@ -164,35 +164,15 @@ module csp_tracker #(
   // Arbitration
   //--------------------------------------------------------------------------
 
-  logic [STREAMS-1:0][7:0] reported;
-  logic [STREAMS-1:0]      empty;
-  logic [STREAMS-1:0]      complete;
-
-  for (genvar s = 0; s < STREAMS; s++) begin : g_complete
-    assign complete[s] = &reported[s];
-  end
-
-  logic       stage_valid;
-  logic [2:0] stage_partition;
-  logic [3:0] stage_slot;
-
-  // A message asks to be served from the cycle its last beat arrives, so that
-  // the buffer is read in the cycle after; eight partitions reporting at once
-  // are then all served before their next reports can land. A report for a
-  // complete entry waits until the engine has released the entry.
+  // A report asks to be served from the cycle its header arrives. With one grant
+  // a cycle, every partition is served within eight cycles, before its next
+  // report can start. A report for a complete entry is turned back by the header
+  // stage and asks again, until the engine has released the entry.
   logic [PARTITIONS-1:0] request;
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      logic [3:0] slot;
-      logic       held;
-      slot = pending_slot[p];
-      held = 1'b0;
-      if (32'(slot) < STREAMS) begin
-        held = complete[slot[INDEX_BITS-1:0]];
-      end
-      request[p] = (buffer_full[p] || buffer_load[p]) && !held
-          && !(stage_valid && (stage_partition == 3'(p)));
+      request[p] = header_load[p] || (pending[p] && !(head_valid && (head_partition == 3'(p))));
     end
   end
 
@@ -222,12 +202,14 @@ module csp_tracker #(
     end
   end
 
+  logic [3:0] head_slot;
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      stage_valid <= 1'b0;
+      head_valid <= 1'b0;
       pointer <= 3'd0;
     end else begin
-      stage_valid <= grant_valid;
+      head_valid <= grant_valid;
       if (grant_valid) begin
         pointer <= grant + 3'd1;
       end
@@ -235,56 +217,101 @@ module csp_tracker #(
   end
 
   always_ff @(posedge clk_core) begin
-    stage_partition <= grant;
-    stage_slot <= pending_slot[grant];
+    head_partition <= grant;
+    head_slot <= report_slot[grant];
   end
 
   //--------------------------------------------------------------------------
-  // Collections
+  // Header stage
   //--------------------------------------------------------------------------
 
-  logic [INDEX_BITS-1:0]   stage_index;
-  message_t                message;
-  logic                    message_open;
-  logic                    message_add;
-  logic                    message_empty;
-
+  logic [STREAMS-1:0][7:0] reported;
+  logic [STREAMS-1:0]      empty;
   logic [STREAMS-1:0][7:0] first_round;
   logic [STREAMS-1:0]      round_differs;
   logic [STREAMS-1:0]      any_cut;
   logic [STREAMS-1:0]      repeated;
-  logic [39:0]             sum_lower_real [STREAMS];
-  logic [39:0]             sum_lower_imag [STREAMS];
-  logic [39:0]             sum_upper_real [STREAMS];
-  logic [39:0]             sum_upper_imag [STREAMS];
 
-  assign stage_index = stage_slot[INDEX_BITS-1:0];
-  assign message = buffer[stage_partition];
-  assign message_open = is_open(entry_state, stage_slot);
+  // The slot comes from its own register, head_slot
+  /* verilator lint_off UNUSEDSIGNAL */
+  header_t                 header;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                    head_open;
+  logic                    head_complete;
+  logic                    head_add;
+  logic                    head_empty;
 
-  // A message that finds its entry complete stays in its buffer
-  assign message_add = stage_valid && message_open && !complete[stage_index];
-  assign message_empty = empty[stage_index];
-
-  always_comb begin
-    buffer_free = '0;
-    buffer_free[stage_partition] = stage_valid && !(message_open && complete[stage_index]);
+  for (genvar s = 0; s < STREAMS; s++) begin : g_complete
+    assign complete[s] = &reported[s];
   end
 
-  // Shared adders, written back to the message's entry
-  logic [39:0] added_lower_real;
-  logic [39:0] added_lower_imag;
-  logic [39:0] added_upper_real;
-  logic [39:0] added_upper_imag;
+  assign header = headers[head_partition];
+  assign head_open = slot_flag(entry_open, head_slot);
+  assign head_complete = slot_flag(complete, head_slot);
+  assign head_empty = slot_flag(empty, head_slot);
 
-  assign added_lower_real = (message_empty ? 40'd0 : sum_lower_real[stage_index]) + message.lower_real;
-  assign added_lower_imag = (message_empty ? 40'd0 : sum_lower_imag[stage_index]) + message.lower_imag;
-  assign added_upper_real = (message_empty ? 40'd0 : sum_upper_real[stage_index]) + message.upper_real;
-  assign added_upper_imag = (message_empty ? 40'd0 : sum_upper_imag[stage_index]) + message.upper_imag;
+  // A report that finds its entry complete stays in its set
+  assign head_add = head_valid && head_open && !head_complete;
+  assign head_free = head_valid && !(head_open && head_complete);
 
-  assign ext_valid = message_add;
-  assign ext_slot = stage_slot;
-  assign ext_value = message.header.extent;
+  assign ext_valid = head_add;
+  assign ext_slot = head_slot;
+  assign ext_value = header.extent;
+
+  //--------------------------------------------------------------------------
+  // Field stages
+  //--------------------------------------------------------------------------
+
+  // Stage k adds sum k (lower real, lower imaginary, upper real, upper
+  // imaginary) of the report into the entry's collection. The first report of
+  // a collection replaces the old sums.
+  logic [3:0]                  field_valid;
+  logic [3:0][2:0]             field_partition;
+  logic [3:0][STREAMS-1:0]     field_entry;
+  logic [3:0]                  field_first;
+  logic [STREAMS-1:0]          head_entry;
+  logic [39:0]                 collection [STREAMS][4];
+  logic [39:0]                 field_sum  [4];
+
+  // Entries travel one-hot, for the wide selects and write enables of each stage
+  for (genvar s = 0; s < STREAMS; s++) begin : g_head_entry
+    assign head_entry[s] = head_slot == 4'(s);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      field_valid <= '0;
+    end else begin
+      field_valid <= {field_valid[2:0], head_add};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    field_partition <= {field_partition[2:0], head_partition};
+    field_entry <= {field_entry[2:0], head_entry};
+    field_first <= {field_first[2:0], head_empty};
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_field
+    logic [39:0] previous;
+
+    always_comb begin
+      previous = '0;
+      for (int s = 0; s < STREAMS; s++)
+        previous = previous | (collection[s][k] & {40{field_entry[k][s]}});
+    end
+
+    assign field_sum[k] = (field_first[k] ? 40'd0 : previous) + sums[field_partition[k]][k];
+  end
+
+  // Entries whose sums are still on their way are not decided yet
+  logic [STREAMS-1:0] adding;
+
+  always_comb begin
+    adding = '0;
+    for (int k = 0; k < 4; k++)
+      adding = adding | (field_entry[k] & {STREAMS{field_valid[k]}});
+  end
 
   //--------------------------------------------------------------------------
   // Round engine
@@ -325,7 +352,7 @@ module csp_tracker #(
     pick_valid = 1'b0;
     pick_slot = '0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
-      if (complete[s] && is_open(entry_state, 4'(s))) begin
+      if (complete[s] && entry_open[s] && !adding[s]) begin
         pick_valid = 1'b1;
         pick_slot = INDEX_BITS'(s);
       end
@@ -339,11 +366,32 @@ module csp_tracker #(
   logic [39:0] engine_upper_imag;
   logic        engine_abort;
 
-  assign engine_lower_real = sum_lower_real[engine_slot];
-  assign engine_lower_imag = sum_lower_imag[engine_slot];
-  assign engine_upper_real = sum_upper_real[engine_slot];
-  assign engine_upper_imag = sum_upper_imag[engine_slot];
-  assign engine_abort = (engine != ENGINE_IDLE) && !is_open(entry_state, 4'(engine_slot));
+  logic        engine_differs;
+  logic        engine_skip;
+  logic        engine_loop_fresh;
+
+  always_comb begin
+    engine_lower_real = '0;
+    engine_lower_imag = '0;
+    engine_upper_real = '0;
+    engine_upper_imag = '0;
+    engine_differs = 1'b0;
+    engine_skip = 1'b0;
+    engine_loop_fresh = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (engine_slot == INDEX_BITS'(s)) begin
+        engine_lower_real = collection[s][0];
+        engine_lower_imag = collection[s][1];
+        engine_upper_real = collection[s][2];
+        engine_upper_imag = collection[s][3];
+        engine_differs = round_differs[s];
+        engine_skip = any_cut[s] || repeated[s];
+        engine_loop_fresh = entry_loop_fresh[s];
+      end
+    end
+  end
+
+  assign engine_abort = (engine != ENGINE_IDLE) && !slot_flag(entry_open, 4'(engine_slot));
 
   // Floor test on the summed vector: |v| <= floor * 2^16
   logic [39:0] floor_scaled;
@@ -387,12 +435,12 @@ module csp_tracker #(
           end
 
           ENGINE_CLASSIFY: begin
-            if (round_differs[engine_slot]) begin
+            if (engine_differs) begin
               engine <= ENGINE_REQUEST;
               round_valid <= 1'b1;
-            end else if (any_cut[engine_slot] || repeated[engine_slot]) begin
+            end else if (engine_skip) begin
               engine <= ENGINE_IDLE;
-            end else if (entry_loop_fresh[engine_slot]) begin
+            end else if (engine_loop_fresh) begin
               engine <= ENGINE_REQUEST;
               round_valid <= 1'b1;
             end else begin
@@ -453,8 +501,7 @@ module csp_tracker #(
   end
 
   assign engine_release = !engine_abort && (
-      ((engine == ENGINE_CLASSIFY) && !round_differs[engine_slot]
-          && (any_cut[engine_slot] || repeated[engine_slot]))
+      ((engine == ENGINE_CLASSIFY) && !engine_differs && engine_skip)
       || ((engine == ENGINE_REQUEST) && round_ready));
 
   // Engine datapath
@@ -466,7 +513,7 @@ module csp_tracker #(
       end
 
       ENGINE_CLASSIFY: begin
-        round_refresh <= round_differs[engine_slot];
+        round_refresh <= engine_differs;
         round_phase <= 24'd0;
         round_phase_rate <= 24'd0;
         round_slope <= 24'd0;
@@ -515,51 +562,49 @@ module csp_tracker #(
   end
 
   //--------------------------------------------------------------------------
-  // Collection registers
+  // Collections
   //--------------------------------------------------------------------------
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_collection
-    logic        add;
-    logic        sum_clk;
-    logic [39:0] lower_real;
-    logic [39:0] lower_imag;
-    logic [39:0] upper_real;
-    logic [39:0] upper_imag;
+    logic add;
 
-    assign add = message_add && (stage_index == INDEX_BITS'(s));
+    assign add = head_add && (head_slot == 4'(s));
 
-    csp_clock_gate u_sum_gate (
-      .clk         (clk_core),
-      .enable      (add),
-      .test_enable (scan_en),
-      .gated_clk   (sum_clk)
-    );
+    for (genvar k = 0; k < 4; k++) begin : g_sum
+      logic        write;
+      logic        sum_clk;
+      logic [39:0] value;
 
-    always_ff @(posedge sum_clk) begin
-      lower_real <= added_lower_real;
-      lower_imag <= added_lower_imag;
-      upper_real <= added_upper_real;
-      upper_imag <= added_upper_imag;
+      assign write = field_valid[k] && field_entry[k][s];
+
+      csp_clock_gate u_sum_gate (
+        .clk         (clk_core),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+      );
+
+      always_ff @(posedge sum_clk) begin
+        value <= field_sum[k];
+      end
+
+      assign collection[s][k] = value;
     end
 
-    assign sum_lower_real[s] = lower_real;
-    assign sum_lower_imag[s] = lower_imag;
-    assign sum_upper_real[s] = upper_real;
-    assign sum_upper_imag[s] = upper_imag;
-
-    // Sums of an empty collection read as zero, so only the mask is cleared
+    // Sums of an empty collection are replaced by the next report, so only the
+    // mask is cleared
     always_ff @(posedge clk_core) begin
       if (core_rst) begin
         reported[s] <= 8'd0;
         empty[s] <= 1'b1;
-      end else if (!is_open(entry_state, 4'(s))) begin
+      end else if (!entry_open[s]) begin
         reported[s] <= 8'd0;
         empty[s] <= 1'b1;
       end else if (engine_release && (engine_slot == INDEX_BITS'(s))) begin
         reported[s] <= 8'd0;
         empty[s] <= 1'b1;
       end else if (add) begin
-        reported[s] <= (message_empty ? 8'd0 : reported[s]) | (8'd1 << stage_partition);
+        reported[s] <= (empty[s] ? 8'd0 : reported[s]) | (8'd1 << head_partition);
         empty[s] <= 1'b0;
       end
     end
@@ -571,15 +616,15 @@ module csp_tracker #(
         any_cut[s] <= 1'b0;
         repeated[s] <= 1'b0;
       end else if (add) begin
-        if (message_empty) begin
-          first_round[s] <= message.header.round;
+        if (empty[s]) begin
+          first_round[s] <= header.round;
           round_differs[s] <= 1'b0;
-          any_cut[s] <= !message.header.complete;
+          any_cut[s] <= !header.complete;
           repeated[s] <= 1'b0;
         end else begin
-          round_differs[s] <= round_differs[s] || (message.header.round != first_round[s]);
-          any_cut[s] <= any_cut[s] || !message.header.complete;
-          repeated[s] <= repeated[s] || reported[s][stage_partition];
+          round_differs[s] <= round_differs[s] || (header.round != first_round[s]);
+          any_cut[s] <= any_cut[s] || !header.complete;
+          repeated[s] <= repeated[s] || reported[s][head_partition];
         end
       end
     end
@@ -595,7 +640,7 @@ module csp_tracker #(
     end
   end
 
-  assign busy = receiving || (|buffer_full) || stage_valid || (|complete)
+  assign busy = receiving || (|pending) || head_valid || (|field_valid) || (|complete)
       || (engine != ENGINE_IDLE);
 
 endmodule
