@@ -1,6 +1,6 @@
 // Configuration packet decoder for the lane 0 words that dispatch hands over.
 // Words pass a four-entry skid buffer, which takes the two words still in dispatch's
-// pipeline when cfg_hold rises. The parser checks each packet's code, length and last
+// pipeline when cfg_hold rises, and keeps taking words while a command waits. The parser checks each packet's code, length and last
 // word and issues a command only for a whole, well-formed packet. A malformed or cut
 // packet is dropped up to and including the next word with ing_last.
 module csp_config_decoder (
@@ -77,12 +77,14 @@ module csp_config_decoder (
     end
   end
 
-  // Hold lane 0 while a command waits and before the skid can overflow
+    // Hold lane 0 only before the skid can overflow
+  // A waiting command alone must not hold the lane, or a TICK that waits for the
+  // tracker in full traffic would stall lane 0's tones behind it.
   always_ff @(posedge clk_core) begin
     if (core_rst)
       cfg_hold <= 1'b0;
     else
-      cfg_hold <= (cfg_valid & !cfg_ready) | (skid_count_next >= 3'd2);
+      cfg_hold <= skid_count_next >= 3'd2;
   end
 
   // Header check
