@@ -1,6 +1,6 @@
 // Channel sounding processor top: spine logic and the eight antenna partitions
 module csp_top #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 12
 ) (
   // Clocks, resets and test
   input  logic           clk_core,
@@ -274,9 +274,7 @@ module csp_top #(
   logic                 read_valid;
   logic [3:0]           read_slot;
   logic [7:0]           read_word;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES-1:0]     response_valid;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 response_valid;
   logic [56*LANES-1:0]  response_data;
   logic [LANES-1:0]     response_stale;
 
@@ -301,8 +299,7 @@ module csp_top #(
     .rd_req_valid  (read_valid),
     .rd_req_slot   (read_slot),
     .rd_req_word   (read_word),
-    // All partitions answer in the same cycle, so partition 0 gives the valid
-    .rd_resp_valid (response_valid[0]),
+    .rd_resp_valid (response_valid),
     .rd_resp_data  (response_data),
     .rd_resp_stale (response_stale)
   );
@@ -337,7 +334,51 @@ module csp_top #(
   logic [LANES-1:0]        ant_corr_first;
   logic [LANES-1:0][39:0]  ant_corr_data;
 
-  // Each partition has its own two stages each way, the second placed next to it
+  // Shared first stage of the broadcast buses
+  // The command bus and the readout request go to every partition alike, so one
+  // register set feeds the second stages next to the partitions. A command keeps
+  // its per-partition valid for the INJECT mask.
+  logic [LANES-1:0] cmd_valid_shared;
+  logic [2:0]       cmd_op_shared;
+  logic [3:0]       cmd_slot_shared;
+  logic [63:0]      cmd_data_shared;
+  logic             req_valid_shared;
+  logic [3:0]       req_slot_shared;
+  logic [7:0]       req_word_shared;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      cmd_valid_shared <= '0;
+      req_valid_shared <= 1'b0;
+    end else begin
+      cmd_valid_shared <= cmd_valid;
+      req_valid_shared <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    cmd_op_shared   <= cmd_op;
+    cmd_slot_shared <= cmd_slot;
+    cmd_data_shared <= cmd_data;
+    req_slot_shared <= read_slot;
+    req_word_shared <= read_word;
+  end
+
+  // Response valid
+  // All partitions answer in the same cycle, so only partition 0's valid is
+  // carried back.
+  logic [1:0] resp_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst)
+      resp_valid <= '0;
+    else
+      resp_valid <= {resp_valid[0], ant_rd_resp_valid[0]};
+  end
+
+  assign response_valid = resp_valid[1];
+
+  // Per-partition stages, the second placed next to the partition
   for (genvar part = 0; part < LANES; part++) begin : g_part
     logic        tone_valid [2];
     logic        tone_first [2];
@@ -347,14 +388,13 @@ module csp_top #(
     logic [3:0]  tone_slot  [2];
     logic [11:0] tone_index [2];
     logic [31:0] tone_data  [2];
-    logic        cmd_valid_stage [2];
-    logic [2:0]  cmd_op_stage    [2];
-    logic [3:0]  cmd_slot_stage  [2];
-    logic [63:0] cmd_data_stage  [2];
-    logic        req_valid [2];
-    logic [3:0]  req_slot  [2];
-    logic [7:0]  req_word  [2];
-    logic        resp_valid [2];
+    logic        cmd_valid_stage;
+    logic [2:0]  cmd_op_stage;
+    logic [3:0]  cmd_slot_stage;
+    logic [63:0] cmd_data_stage;
+    logic        req_valid;
+    logic [3:0]  req_slot;
+    logic [7:0]  req_word;
     logic [55:0] resp_data  [2];
     logic        resp_stale [2];
     logic        report_valid_stage [2];
@@ -369,12 +409,8 @@ module csp_top #(
         tone_valid[1] <= 1'b0;
         tone_cut[0] <= 1'b0;
         tone_cut[1] <= 1'b0;
-        cmd_valid_stage[0] <= 1'b0;
-        cmd_valid_stage[1] <= 1'b0;
-        req_valid[0] <= 1'b0;
-        req_valid[1] <= 1'b0;
-        resp_valid[0] <= 1'b0;
-        resp_valid[1] <= 1'b0;
+        cmd_valid_stage <= 1'b0;
+        req_valid <= 1'b0;
         report_valid_stage[0] <= 1'b0;
         report_valid_stage[1] <= 1'b0;
       end else begin
@@ -382,12 +418,8 @@ module csp_top #(
         tone_valid[1] <= tone_valid[0];
         tone_cut[0] <= lane_cut[part];
         tone_cut[1] <= tone_cut[0];
-        cmd_valid_stage[0] <= cmd_valid[part];
-        cmd_valid_stage[1] <= cmd_valid_stage[0];
-        req_valid[0] <= read_valid;
-        req_valid[1] <= req_valid[0];
-        resp_valid[0] <= ant_rd_resp_valid[part];
-        resp_valid[1] <= resp_valid[0];
+        cmd_valid_stage <= cmd_valid_shared[part];
+        req_valid <= req_valid_shared;
         report_valid_stage[0] <= ant_corr_valid[part];
         report_valid_stage[1] <= report_valid_stage[0];
       end
@@ -401,11 +433,6 @@ module csp_top #(
       tone_slot[0] <= lane_slot[4*part +: 4];
       tone_index[0] <= lane_index[12*part +: 12];
       tone_data[0] <= lane_data[32*part +: 32];
-      cmd_op_stage[0] <= cmd_op;
-      cmd_slot_stage[0] <= cmd_slot;
-      cmd_data_stage[0] <= cmd_data;
-      req_slot[0] <= read_slot;
-      req_word[0] <= read_word;
       resp_data[0] <= ant_rd_resp_data[part];
       resp_stale[0] <= ant_rd_resp_stale[part];
       report_first_stage[0] <= ant_corr_first[part];
@@ -417,11 +444,11 @@ module csp_top #(
       tone_slot[1] <= tone_slot[0];
       tone_index[1] <= tone_index[0];
       tone_data[1] <= tone_data[0];
-      cmd_op_stage[1] <= cmd_op_stage[0];
-      cmd_slot_stage[1] <= cmd_slot_stage[0];
-      cmd_data_stage[1] <= cmd_data_stage[0];
-      req_slot[1] <= req_slot[0];
-      req_word[1] <= req_word[0];
+      cmd_op_stage <= cmd_op_shared;
+      cmd_slot_stage <= cmd_slot_shared;
+      cmd_data_stage <= cmd_data_shared;
+      req_slot <= req_slot_shared;
+      req_word <= req_word_shared;
       resp_data[1] <= resp_data[0];
       resp_stale[1] <= resp_stale[0];
       report_first_stage[1] <= report_first_stage[0];
@@ -442,15 +469,14 @@ module csp_top #(
     assign ant_tone_slot[part] = tone_slot[1];
     assign ant_tone_index[part] = tone_index[1];
     assign ant_tone_data[part] = tone_data[1];
-    assign ant_cmd_valid[part] = cmd_valid_stage[1];
-    assign ant_cmd_op[part] = cmd_op_stage[1];
-    assign ant_cmd_slot[part] = cmd_slot_stage[1];
-    assign ant_cmd_data[part] = cmd_data_stage[1];
-    assign ant_rd_req_valid[part] = req_valid[1];
-    assign ant_rd_req_slot[part] = req_slot[1];
-    assign ant_rd_req_word[part] = req_word[1];
+    assign ant_cmd_valid[part] = cmd_valid_stage;
+    assign ant_cmd_op[part] = cmd_op_stage;
+    assign ant_cmd_slot[part] = cmd_slot_stage;
+    assign ant_cmd_data[part] = cmd_data_stage;
+    assign ant_rd_req_valid[part] = req_valid;
+    assign ant_rd_req_slot[part] = req_slot;
+    assign ant_rd_req_word[part] = req_word;
 
-    assign response_valid[part] = resp_valid[1];
     assign response_data[56*part +: 56] = resp_data[1];
     assign response_stale[part] = resp_stale[1];
     assign report_valid[part] = report_valid_stage[1];
