@@ -66,7 +66,7 @@
       "+test=configuration",
       "+test=table_gap",
       "+test=reset_traffic",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=close_reopen",
       "+test=short_lane",
       "+test=egress_edges",
