@@ -66,13 +66,17 @@ Ingress
 A reply is a run of beats on one lane with one tag and rising tone indices,
 closed by a beat with ``ing_last``. Lanes are independent and need not start
 or end together. Each lane accepts up to one beat per ``clk_phy`` cycle, and ``ing_ready`` stays
-high in sustained traffic. It is low only during and just after a reset (see
-`Resets`_), and on lane 0 while the configuration decoder is full. The decoder
-buffers four words and hands each packet to the table, which takes 3
-``clk_core`` cycles for a command, 3 + ``STREAMS`` for a TICK, and up to 80 for
-an OPEN that waits for a draining slot. Packets whose headers are at least 24
-``clk_phy`` cycles apart never hold lane 0, so the MAC spaces its packets that
-far during sounding.
+high in sustained traffic. It is low only during and just after a reset (see `Resets`_), and on lane 0
+while the configuration decoder is full. The decoder buffers four words and
+hands each packet to the table as a command. The table takes a command in 3
+``clk_core`` cycles, a TICK in 3 + ``STREAMS`` cycles once the tracker has
+finished a round decision in progress (up to about 130 cycles), and an OPEN
+that waits for a draining slot in up to 80 cycles. While a command waits, the
+decoder keeps taking words, and lane 0 is held only once two or more
+configuration words are queued behind the waiting command. A single packet
+therefore never holds lane 0, and neither do packets whose headers are at
+least 160 ``clk_phy`` cycles apart; the MAC spaces its packets that far during
+sounding.
 
 A reply ends as *cut* rather than complete when the next beat on its lane has
 a different tag or a tone index that does not rise, when a configuration beat

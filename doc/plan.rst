@@ -406,9 +406,10 @@ Configuration decoder
 
 Lane 0 beats whose tag is ``0xFFFF`` are configuration words. The decoder
 checks each packet's opcode and length and acts only on a whole, well-formed
-packet (see the interface document). An OPEN that finds the table full while
-an entry is draining holds lane 0's read side until that slot is free, at most
-80 ``clk_core`` cycles.
+packet (see the interface document). A command waits while the table is busy, and the decoder goes on taking
+words into its four-word buffer. Lane 0's read side is held only when that
+buffer fills, for example with further packets behind an OPEN that waits up
+to 80 ``clk_core`` cycles for a draining slot.
 
 Dispatch
 ~~~~~~~~
@@ -490,9 +491,10 @@ entry and a core reset empty it; a tick does not, so a round that some lanes
 missed usually ends as "a round differed". A round update sends CONTEXT with
 the gain for age 0. Every report of an open entry raises its
 ``extent_max``, whether the round is used or not. Decisions run one entry at a
-time, lowest slot first, and a tick waits until the tracker is idle. A report
-that arrives for an entry whose round is complete but not yet decided waits in
-the partition's input buffer and counts towards the next round. Skipping a weak round, rather than zeroing
+time, lowest slot first, and a tick waits until the tracker is idle. A report that arrives for an entry whose round is complete but not yet
+decided waits in the partition's input register and counts towards the next
+round. A further report from that partition while one waits is dropped, which
+needs two closes on one lane within one decision. Skipping a weak round, rather than zeroing
 the loop, keeps the prediction in the phase reference of the stored estimate.
 
 **Errors.** ``L = (LR, LI)``, ``U = (UR, UI)``, and ``L + U`` is summed
