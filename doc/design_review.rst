@@ -27,7 +27,7 @@ open.
        cycles after the packet. Inside the gap the match is free lane by
        lane, and the round check and the per-slot fresh flags keep the
        estimates safe.
-     - top bench, ``test=table_gap`` (open)
+     - top bench, ``test=table_gap``
    * - DR2
      - ``rst_core_n`` alone with a two-flop reset request leaves
        ``ing_ready`` high for about 4.7 ns and flushes 24 accepted beats.
@@ -38,7 +38,7 @@ open.
        crossed, the write pointers return to zero only after the read side's
        reset has crossed back, and ``ing_ready`` rises only after the read
        side's release has crossed back.
-     - top bench, ``test=reset_traffic`` and ``test=reset_min`` (open)
+     - top bench, ``test=reset_traffic`` and ``test=reset_min``
    * - DR3
      - "Close E, open F" right after E's reply gives E's slot to F while E's
        closes and write-backs are still in flight, and a readout of E held
@@ -48,7 +48,7 @@ open.
        slot's replies in every partition and ends a readout of it with a
        zero, stale, last beat. A held tag can't be opened again until the
        drain ends.
-     - top bench, ``test=close_reopen`` (open)
+     - top bench, ``test=close_reopen``
    * - DR4
      - Lane 3 ends an entry's first reply at tone 2,000 while the other lanes
        write 249 words. With one extent per entry, lane 3 later reads 124
@@ -57,14 +57,14 @@ open.
      - Fresh flag and extent per slot in each partition. Readout runs to the
        longest extent and marks a lane's beats beyond its own extent stale,
        with zero data.
-     - top bench, ``test=short_lane`` (open)
+     - top bench, ``test=short_lane``
    * - DR5
      - The bank has only a typical Liberty view, which sign-off holds to 10%
        derates. With 5% the constraints fail at SS and FF.
      - high
      - The grade set-up gives the banks 1.166 and 0.90 at SS, and 1.10 and
        0.90 at FF and TT.
-     - ``signoff run --early`` on the partition (open)
+     - ``signoff run --early`` on the placed partition (r02), sdc check
    * - DR6
      - At about 1.5 W/mm2 over a partition, one feed point per bump at a
        50 um pitch gives 2.5% of drop against a 1.5% top share.
@@ -72,7 +72,7 @@ open.
      - Bumps are fed over their 16 um footprints, the split is 0.3% in the
        partition and 1.7% at the top, and the M8 and M9 straps are sized
        from the top share.
-     - sign-off ``ir`` at both levels (open, not run yet)
+     - sign-off ``ir`` at both levels (open: not run yet)
    * - DR7
      - On a fresh round every partition's sums are zero, and a vectoring
        CORDIC on (0, 0) returns about 1.74 rad, which the loop would take as
@@ -80,20 +80,20 @@ open.
      - medium
      - The first complete round after OPEN keeps the loop at zero, and a
        round at or below the correlation floor leaves the loop alone.
-     - top bench, ``test=second_reply`` (open)
+     - top bench, ``test=second_reply``
    * - DR8
      - At 1.5 rad a round, a missed round leaves a 1.5 rad residual, and two
        missed rounds at 2 rad slip a cycle.
      - medium
      - Every tick advances each entry's phase and slope by their rates.
-     - top bench, ``test=missed_rounds`` (open)
+     - top bench, ``test=missed_rounds``
    * - DR9
      - A request for an entry that is open but not yet written has extent 0,
        so no beat and no ``we_egr_last`` would come.
      - medium
      - Such a request is answered like an unknown tag: one beat, zero,
        stale and last.
-     - top bench, ``test=egress_edges`` (open)
+     - top bench, ``test=egress_edges``
    * - DR10
      - Two flips in one group give a syndrome that can't say which group
        they are in, and updating the other group would re-encode bad data as
@@ -101,14 +101,14 @@ open.
      - medium
      - A double error makes both groups of the word fresh for the update and
        both readout beats stale with zero data.
-     - partition bench, ``test=ecc``; top bench, ``test=inject`` (open)
+     - partition bench, ``test=inject``; top bench, ``test=inject`` (open: fails on lane 0's ready check)
    * - DR11
      - A reply cut without ``last`` and followed by another tag's reply would
        continue the first one and overrun its bank.
      - medium
      - A tag change or a tone index that does not rise closes the reply as
        cut, and beat 4,096 closes an over-long reply as cut.
-     - partition bench, ``test=framing``; top bench, ``test=framing`` (open)
+     - partition bench, ``test=framing``; top bench, ``test=framing``
    * - DR12
      - A table lookup at the spine's centre pauses dispatch for three cycles,
        which overflows an 8-deep FIFO with a 5.3-cycle round trip.
@@ -116,7 +116,7 @@ open.
      - Each partition holds a copy of every entry's context, the tag match
        is a fixed two-cycle pipeline that never stalls, and the FIFO holds
        the round trip plus two entries.
-     - top bench, ``test=workload`` (``ingress_stall_cycles`` 0) (open)
+     - top bench, ``test=workload`` (``ingress_stall_cycles`` 0) (open: 22 stall cycles before lane 0's hold was narrowed)
    * - R1
      - One weak complete reply made the plan zero the loop while the banks
        kept estimates in the old phase reference. The next reply then
@@ -125,7 +125,7 @@ open.
      - Only the first complete round after OPEN keeps the loop at zero. A
        weak round skips the loop update and the prediction stays on its
        trajectory.
-     - top bench, ``test=weak_round`` (open)
+     - top bench, ``test=second_reply``
    * - R2
      - In a full table, "close A, open B" during a back-pressured readout of A
        refused B, and B's replies were dropped as unknown.
@@ -133,32 +133,34 @@ open.
      - CLOSE ends the readout at once, the drain is a fixed 64 cycles, and an
        OPEN that finds a draining slot waits for it, well within the MAC's
        64-cycle gap.
-     - top bench, ``test=replace_full`` (open)
+     - top bench, ``test=close_reopen``
    * - R3
      - Resetting one domain changed ``ing_ready`` or the read enable
        between the other domain's clock edges.
      - high
      - Both the assertion and the release of each reset pin are synchronised
        in each domain, and the hand-shake above orders the two sides.
-     - top bench, ``test=reset_traffic`` (open)
+     - top bench, ``test=reset_traffic`` for the order of the two sides;
+       the synchronised assertion itself only by the sign-off ``crossings``
+       check on the final netlist (open: not run yet)
    * - R4
      - A ``rst_phy_n`` pulse in mid-reply removed beats, yet the reply
        closed as complete with every later group shifted.
      - high
      - On a FIFO flush with the core running, dispatch cuts each lane's open
        reply and drops its remainder up to the reply's end.
-     - top bench, ``test=reset_traffic`` (open)
+     - top bench, ``test=reset_traffic``
    * - R5
      - The plan never said what an entry's lifetime does, so the MAC could
        not know whether an expired entry still holds its slot.
      - medium
      - An entry past its lifetime stays open, and its beats are stale until
        its next complete round. Only CLOSE frees a slot.
-     - top bench, ``test=lifetime`` (open)
+     - top bench, ``test=egress_edges``
    * - R6
      - The round check ran after the banks were written, so lanes that used
        different predictions left a mixed estimate marked current.
      - medium
      - When the lanes report one round with different round numbers, every
        lane's copy of the slot is made fresh.
-     - top bench, ``test=round_mismatch`` (open)
+     - top bench, ``test=missed_rounds``
