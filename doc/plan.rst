@@ -23,18 +23,18 @@ the arithmetic, which the reference model follows bit for bit.
 Levels and parameters
 ---------------------
 
-=========  ===========  =======================  ================
-level      module       instances                planned cells
-=========  ===========  =======================  ================
-top        ``csp_top``  1                        16,000
-partition  ``csp_ant``  8 (``u_ant0``-``u_ant7``)  26,000 each
-=========  ===========  =======================  ================
+=========  ===========  =========================  =============  =====================
+level      module       instances                  planned cells  first synthesis (r01)
+=========  ===========  =========================  =============  =====================
+top        ``csp_top``  1                          16,000         44,754 after rework
+partition  ``csp_ant``  8 (``u_ant0``-``u_ant7``)  26,000 each    20,849 each
+=========  ===========  =========================  =============  =====================
 
 The partition is hardened once and placed eight times. Lane ``i`` feeds
-``u_ant<i>``. ``STREAMS`` is the number of tracked station-streams, and so
-of entries in the top's table and of banks in each partition. It is a
-parameter of ``csp_top`` (default 8, range 6 to 12) and of ``csp_ant`` with
-the same default. The top instantiates the partitions without an override.
+``u_ant<i>``. ``STREAMS`` is the number of tracked station-streams, and so of
+entries in the top's table and of banks in each partition. It is a parameter
+of ``csp_top`` (default 12, range 6 to 12) and of ``csp_ant`` with the same
+default. The top instantiates the partitions without an override.
 A slot number is 4 bits wide at every boundary. The first synthesis decides
 ``STREAMS``; see `Sizing`_.
 
@@ -555,9 +555,19 @@ The partition's cell count is dominated by the seventeen multipliers (four in
 the rotator, four in the two update datapaths, eight in the correlation and
 the slope product) and by the context copy, and barely moves with
 ``STREAMS``, which adds a bank and 64 context bits per slot. The top grows
-with ``STREAMS`` through the entry table and the tracker's collections. The
-first synthesis counts both levels and sets ``STREAMS``; the count and the
-choice are recorded in the run records.
+with ``STREAMS`` through the entry table and the tracker's collections.
+
+The first synthesis (run r01) counted the partition at 19,555, 19,953 and
+20,849 cells for ``STREAMS`` of 6, 8 and 12, and the top at 45,020 and 49,343
+cells for 8 and 12. We set ``STREAMS`` to **12**, because it comes nearest
+both 26,000 cells a partition and 224,000 in all (216,000). That puts 12
+banks in each partition and 96 in the block. At 12 the first top was over its
+sign-off bar of 48,000 cells, so the top's report buffers and broadcast
+stages were reworked first, which brought it to 44,754. Neither level was
+padded or cut to reach a count. Both stay well away from the plan's
+estimates: the partition's datapaths are narrow, and the top holds more
+storage (ingress and egress FIFOs, report registers, collections) than the
+estimate allowed for.
 
 Floorplan
 ---------
