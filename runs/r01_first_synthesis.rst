@@ -24,10 +24,21 @@ ingress FIFOs of 8 x 61 bits, the egress FIFO, and the tracker's report
 buffers and collections.
 
 The rule of the plan picks ``STREAMS`` = 12, which comes nearest both 26,000
-cells a partition and 224,000 in all. At 12 the top's 49,343 cells are over
-the sign-off bar of 48,000 (1.5 times the planned 32,000), so the switch waits
-for the top's rework of its report buffers and broadcast stages, which the
-next synthesis measures.
+cells a partition and 224,000 in all. At 12 the top's 49,343 cells were over
+the sign-off bar of 48,000 (1.5 times the planned 32,000). The top was then
+reworked (commit ecf44e9): one report register set per partition in the
+tracker instead of an assembly register and a buffer, a shared first stage for
+the broadcast buses, and a shared context adder in the entry table.
+
+=================  =================  =================
+top, same script   STREAMS 8          STREAMS 12
+=================  =================  =================
+before the rework  45,079 cells       49,363 cells
+after the rework   40,859 cells       44,754 cells
+=================  =================  =================
+
+``STREAMS`` is 12 from commit 48ca288 on: 12 banks a partition, 96 in all,
+and about 211,500 cells in all at synthesis.
 
 Synthesis's estimated worst slack was -32 ps on the partition and -34 ps on
 the top, with 6% of the period added to the uncertainty for synthesis only
