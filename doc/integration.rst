@@ -1,0 +1,79 @@
+Channel sounding processor: integration notes
+=============================================
+
+This note is for the SoC team that places the channel sounding processor.
+The SoC carries two copies, one on each of its 6 GHz and 5 GHz radios, and
+each copy is the same hard block ``csp_top``. The ports, packets and
+behaviour are in *Channel sounding processor: interface*, and the structure
+in *Channel sounding processor: design plan*.
+
+Hand-off views
+--------------
+
+=====================  ========================================================
+view                   where it comes from
+=====================  ========================================================
+GDS                    ``build/csp_top/6_final.gds``, with the partition's GDS merged
+LEF abstract           ``build/csp_top/csp_top.lef``
+Liberty, SS, TT, FF    ``build/csp_top/csp_top_{SS,TT,FF}.lib``, one corner a session
+netlist                ``build/csp_top/6_final.v``
+SPEF                   ``build/csp_top/6_final_{SS,FF}.spef``
+SDC                    ``constraints/csp_top.sdc`` with ``constraints/grade.tcl``
+pin orders             ``flow/csp_top.west.pins``, ``flow/csp_top.east.pins``
+=====================  ========================================================
+
+The views are built by ``make`` from a clean checkout; none are committed.
+Until the design is signed off (see the README), they come from the best
+routed database and carry its open items.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 850 MHz and ``clk_phy`` at 640 MHz, asynchronous to each
+other. The block's setup budget includes 35 ps (``clk_core``) and 45 ps
+(``clk_phy``) of uncertainty and the grade's derates, so the SoC's clock
+sources should stay within those figures of jitter. Both clocks must run
+while either reset is low. Each reset pin may be asserted at any time and
+must stay low for at least 100 ns. The block needs no reset sequence between
+the two pins.
+
+Port timing
+-----------
+
+The ingress ports on the west edge take 700 ps of the ``clk_phy`` period
+outside the block, both ways, because the PHY sits across the radio's
+channel. The weight-engine ports on the east edge take 470 ps of the
+``clk_core`` period outside, both ways, because the weight engine abuts. Every
+input is timed as driven by ``BUFx4_ASAP7_75t_R``. Outputs are timed into
+4 fF, and ``ing_ready`` into 8 fF. The scan and test ports take the weight
+engine's budget.
+
+The MAC's side of the protocol
+------------------------------
+
+* Leave at least 64 ``clk_phy`` cycles between a configuration packet that
+  changes the table or the predictions (OPEN, CLOSE, TICK) and the first beat
+  of a reply that must see the change, and between a packet and a readout
+  request that must see it.
+* Space configuration packets at least 160 ``clk_phy`` cycles apart during
+  sounding, so that lane 0 never holds ``ing_ready`` low.
+* The block has no status port. A refused OPEN and a malformed packet are
+  dropped silently, so the MAC must keep its own record of the table. Only
+  CLOSE frees a slot; an entry past its lifetime stays open and reads stale.
+
+Floorplan, layers and power
+---------------------------
+
+The block is about 2:1, long side horizontal, with the ingress pins on the
+west edge and the weight-engine pins on the east edge. Signals route on M1 to
+M7, and M8 and M9 carry only power. Every third M7 track over the whole
+outline (tracks k = 0, 3, 6 and so on of the M7 grid, offset 0.016 um, pitch
+0.064 um, counted from the block's west edge) is left empty for the SoC's
+MAC-to-PHY buses. No shape of the block overlaps those tracks, via landings
+included.
+
+The block's IR budget assumes the SoC feeds each rail from 16 um bumps every
+50 um, offset by 25 um between VDD and VSS, each bump fed over its footprint on
+the block's M9 straps. The 2% static drop per rail is split into 0.3% inside
+each partition and 1.7% at the top. Each SRAM bank is taken at 3 mW at full
+activity, which makes 288 mW of banks in the block.
