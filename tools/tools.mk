@@ -61,3 +61,7 @@ define equiv_run
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: $(1) exit $$status (only 0 passes)"; exit 1; fi
 endef
+
+# Simulation: $(call sim_run,FILELIST,EXTRA_FILES,TOP,PLUSARGS,LOG)
+# Four-state by default, so registers start unknown.
+sim_run = $(SIM) sim -f $(1) $(2) --top $(3) $(4) > $(5) 2>&1
