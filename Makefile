@@ -6,7 +6,7 @@ include flow/flow.mk
 SIGNOFF_JOBS ?= 4
 CHECKS_OUT   := $(BUILD)/signoff-ci
 
-.PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture
+.PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck
 
 # CI: sign-off's lock, design, bench and mutant checks at both levels, then the partition's flow
 # through placement with its equivalence and floorplan checks, then the early constraint checks.
@@ -31,10 +31,22 @@ early-ant:
 	signoff run signoff/csp_ant.toml --early $(BUILD)/csp_ant/3_place.def --out $(CHECKS_OUT)/csp_ant.early -j $(SIGNOFF_JOBS)
 
 early-top:
+	$(MAKE) LEVEL=csp_ant abstract views
 	$(MAKE) LEVEL=csp_top synth
 	signoff run signoff/csp_top.toml --early $(BUILD)/csp_top/synth.v --out $(CHECKS_OUT)/csp_top.early -j $(SIGNOFF_JOBS)
 
-# Layout picture of the last placed database of a level
-picture: $(RESULTS)/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png \
+# Layout picture of a level at one stage (default: placement; PICTURE_STAGE=6_final for the routed layout)
+PICTURE_STAGE ?= 3_place
+picture: $(RESULTS)/$(PICTURE_STAGE).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(REPORTS)/$(PICTURE_STAGE).png \
 	    PICTURE_LEFS="$(if $(filter csp_top,$(LEVEL)),$(PARTITION_LEF))" openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Four-state check that no control output is unknown after reset, and that it fails without a reset
+XCHECK_FILES := tests/models/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64_model.sv tests/xcheck/csp_top_xcheck_tb.sv
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	$(call sim_run,rtl/csp_top.f,$(XCHECK_FILES),csp_top_xcheck_tb,,$(BUILD)/xcheck/reset.log)
+	@grep -q '^XCHECK PASS' $(BUILD)/xcheck/reset.log || { tail -20 $(BUILD)/xcheck/reset.log; exit 1; }
+	! $(call sim_run,rtl/csp_top.f,$(XCHECK_FILES),csp_top_xcheck_tb,+skip_reset,$(BUILD)/xcheck/no_reset.log)
+	@grep -q '^XCHECK FAIL' $(BUILD)/xcheck/no_reset.log || { echo "xcheck: the run without reset did not fail"; exit 1; }
+	@echo "xcheck: no control output unknown after reset; without reset the check fails as it should"
