@@ -12,7 +12,7 @@ CHECKS_OUT   := $(BUILD)/signoff-ci
 # through placement with its equivalence and floorplan checks, then the early constraint checks.
 ci: ci-function ci-flow ci-early
 
-ci-function: bench-ant bench-top
+ci-function: bench-ant bench-top xcheck
 
 bench-ant:
 	signoff run signoff/csp_ant.toml --only lock,design,bench,mutants --out $(CHECKS_OUT)/csp_ant -j $(SIGNOFF_JOBS)
