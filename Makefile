@@ -50,3 +50,7 @@ xcheck:
 	! $(call sim_run,rtl/csp_top.f,$(XCHECK_FILES),csp_top_xcheck_tb,+skip_reset,$(BUILD)/xcheck/no_reset.log)
 	@grep -q '^XCHECK FAIL' $(BUILD)/xcheck/no_reset.log || { echo "xcheck: the run without reset did not fail"; exit 1; }
 	@echo "xcheck: no control output unknown after reset; without reset the check fails as it should"
+
+# IR feed points of the top for sign-off, from its routed grid
+signoff/csp_top.bumps.toml: $(BUILD)/csp_top/6_final.def scripts/gen_bump_sources.py
+	python3 scripts/gen_bump_sources.py $< $@

@@ -1,5 +1,5 @@
 # Top: the sign-off configuration that follows the implementation
-include = "signoff/csp_top.limits.toml"
+include = ["signoff/csp_top.limits.toml", "signoff/csp_top.bumps.toml"]
 design = "designs/csp_top.json"
 
 [files]
@@ -42,6 +42,7 @@ model = ["tb/fakeram_256x64_model.sv"]
 [[macro]]
 name = "csp_ant"
 lef = "build/csp_ant/csp_ant.lef"
+gds = "build/csp_ant/6_final.gds"
 lib = { slow = "build/csp_ant/csp_ant_SS.lib", typical = "build/csp_ant/csp_ant_TT.lib", fast = "build/csp_ant/csp_ant_FF.lib" }
 
 [[inserted]]
