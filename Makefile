@@ -4,9 +4,10 @@ include tools/tools.mk
 include flow/flow.mk
 
 SIGNOFF_JOBS ?= 4
+PYTHON_EXE   ?= /opt/eda/bin/python3
 CHECKS_OUT   := $(BUILD)/signoff-ci
 
-.PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck
+.PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
 
 # CI: sign-off's lock, design, bench and mutant checks at both levels, then the partition's flow
 # through placement with its equivalence and floorplan checks, then the early constraint checks.
@@ -54,3 +55,11 @@ xcheck:
 # IR feed points of the top for sign-off, from its routed grid
 signoff/csp_top.bumps.toml: $(BUILD)/csp_top/6_final.def scripts/gen_bump_sources.py
 	python3 scripts/gen_bump_sources.py $< $@
+
+# Reserved M7 tracks in the top's GDS, and the same check failing on a planted wire
+check-m7: $(BUILD)/csp_top/6_final.gds scripts/check_m7_tracks.py tests/cases/make_m7_case.py
+	@mkdir -p $(BUILD)/csp_top/reports
+	$(PYTHON_EXE) scripts/check_m7_tracks.py $< $(BUILD)/csp_top/reports/m7_tracks.rpt
+	$(PYTHON_EXE) tests/cases/make_m7_case.py $(BUILD)/csp_top/m7_case.gds
+	! $(PYTHON_EXE) scripts/check_m7_tracks.py $(BUILD)/csp_top/m7_case.gds > $(BUILD)/csp_top/reports/m7_case.rpt
+	@grep -q 'reserved M7 tracks FAIL' $(BUILD)/csp_top/reports/m7_case.rpt || { echo "check-m7: the planted wire was not caught"; exit 1; }
