@@ -10,7 +10,7 @@ module csp_top_tb;
   import csp_model_pkg::*;
 
   // Must match the default STREAMS of csp_top, which the bench does not override.
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 12;
   localparam int LANES = 8;
 
   localparam real         PHY_PERIOD_NS = 1.5625;
@@ -27,6 +27,19 @@ module csp_top_tb;
   localparam int CORE_RESET_GRACE = 16;
   // A finished response must free the request port within this many cycles.
   localparam longint REQUEST_READY_CYCLES = 16;
+
+  // Configuration command times, in clk_core cycles unless named otherwise.
+  // The table's own times come from the interface. Pin to table covers the
+  // FIFO crossing, the read, dispatch and the decoder with a few cycles to
+  // spare, and a report reaches the tracker well within REPORT_CYCLES of its
+  // reply's last beat at the pins.
+  localparam int PIN_TO_TABLE_CYCLES = 16;
+  localparam int COMMAND_CYCLES = 3;
+  localparam int OPEN_WAIT_CYCLES = 80;
+  localparam int DECISION_CYCLES = 130;
+  localparam int REPORT_CYCLES = 80;
+  localparam int RELEASE_PHY_CYCLES = 8;
+  localparam int HEADER_SPACING_CYCLES = 160;
 
   // Ports
   logic         clk_core = 1'b0;
@@ -142,7 +155,6 @@ module csp_top_tb;
   realtime phy_side_release = 0.0;  // last pin high again
   realtime core_pin_assert = 0.0;
   realtime core_pin_release = 0.0;
-  bit      lane0_hold_allowed = 1'b0;
 
   function automatic bit any_reset_pin();
     return !rst_core_n || !rst_phy_n;
@@ -154,6 +166,7 @@ module csp_top_tb;
     if (core_low && rst_core_n) begin
       core_pin_assert = $realtime;
       model.core_reset();
+      forget_commands();
     end
     if (!core_low && !rst_core_n) core_pin_release = $realtime;
     if (phy_low && rst_phy_n && rst_core_n && !core_low) model.phy_reset();
@@ -210,10 +223,86 @@ module csp_top_tb;
     return beat;
   endfunction
 
+  // Configuration commands that the table may not have taken yet. Each one
+  // gets the latest time the table can take it, from the command times of
+  // the interface, chained in packet order. Lane 0 may be held only while
+  // two or more configuration words sit behind one of them.
+  typedef struct {
+    realtime taken_by;
+    longint  words_before;
+  } command_t;
+
+  command_t commands_waiting[$];
+  longint   config_words = 0;
+  realtime  table_free_by = 0.0;
+  realtime  tracker_idle_by = 0.0;
+  int       decisions_seen = 0;
+
+  function automatic void forget_commands();
+    commands_waiting.delete();
+    table_free_by = 0.0;
+    tracker_idle_by = 0.0;
+    decisions_seen = 0;
+  endfunction
+
+  function automatic bit table_has_free_slot();
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (model.entries[slot].state == ENTRY_FREE) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void note_command(input logic [7:0] code, input bit open_may_wait);
+    realtime start;
+    int cycles;
+    start = $realtime + PIN_TO_TABLE_CYCLES * core_period_ns;
+    if (table_free_by > start) start = table_free_by;
+    cycles = COMMAND_CYCLES;
+    if (code == PKT_TICK) begin
+      if (tracker_idle_by > start) start = tracker_idle_by;
+      cycles += SLOTS;
+    end
+    if (code == PKT_OPEN && open_may_wait) cycles += OPEN_WAIT_CYCLES;
+    table_free_by = start + cycles * core_period_ns;
+    commands_waiting.push_back('{taken_by: table_free_by, words_before: config_words});
+  endfunction
+
+  // Every decision of the model is one of the tracker's, taken one at a time.
+  function automatic void note_decisions();
+    int total;
+    realtime earliest;
+    total = 0;
+    foreach (model.decisions[i]) total += model.decisions[i];
+    for (; decisions_seen < total; decisions_seen++) begin
+      earliest = $realtime + REPORT_CYCLES * core_period_ns;
+      if (tracker_idle_by < earliest) tracker_idle_by = earliest;
+      tracker_idle_by += DECISION_CYCLES * core_period_ns;
+    end
+  endfunction
+
+  function automatic bit lane0_hold_allowed();
+    while (commands_waiting.size() > 0 &&
+           $realtime > commands_waiting[0].taken_by + RELEASE_PHY_CYCLES * PHY_PERIOD_NS)
+      void'(commands_waiting.pop_front());
+    foreach (commands_waiting[i])
+      if (config_words - commands_waiting[i].words_before >= 2) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void accept_beat(input int lane, input beat_t beat);
+    int applied;
+    bit slot_free;
     lane_accepted[lane]++;
-    model.lane_beat(lane, beat.tag, beat.tone, beat.data, beat.last);
-    if (lane == 0 && beat.tag == CONFIG_TAG && beat.last) last_config_cycle = phy_cycle;
+    if (lane == 0 && beat.tag == CONFIG_TAG) begin
+      applied = model.packets_applied;
+      slot_free = table_has_free_slot();
+      model.lane_beat(lane, beat.tag, beat.tone, beat.data, beat.last);
+      config_words++;
+      if (model.packets_applied != applied) note_command(model.packet_words[0][31:24], !slot_free);
+      if (beat.last) last_config_cycle = phy_cycle;
+    end else begin
+      model.lane_beat(lane, beat.tag, beat.tone, beat.data, beat.last);
+    end
+    note_decisions();
   endfunction
 
   always @(posedge clk_phy) begin
@@ -491,6 +580,17 @@ module csp_top_tb;
   int          closed_responses = 0;
   longint      egress_checked = 0;
 
+  // Groups read during a reply that differ from the model at the request.
+  // Each must be its word from before the reply or from after it.
+  typedef struct {
+    int          beat;
+    int          lane;
+    logic [27:0] group;
+  } free_read_t;
+
+  csp_egress_q_t free_before;
+  free_read_t    free_reads[$];
+
   function automatic void accept_request(input logic [15:0] tag);
     csp_egress_q_t beats;
     beats = model.request(tag);
@@ -573,6 +673,11 @@ module csp_top_tb;
       `CHECK(we_egr_data == expected.data,
              ("egress beat %0d data mismatch\n  expected%s\n  got     %s",
               response_beats, lane_groups(expected.data), lane_groups(we_egr_data)))
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (we_egr_data[28 * lane +: 28] != expected.data[28 * lane +: 28])
+          free_reads.push_back('{beat: response_beats, lane: lane,
+                                 group: we_egr_data[28 * lane +: 28]});
     end
     if (!missed)
       `CHECK(we_egr_stale == expected.stale,
@@ -679,10 +784,27 @@ module csp_top_tb;
     request(tag);
   endtask
 
+  task automatic check_free_reads(input logic [15:0] tag);
+    csp_egress_q_t after;
+    after = model.request(tag);
+    foreach (free_reads[i]) begin
+      int beat;
+      int lane;
+      beat = free_reads[i].beat;
+      lane = free_reads[i].lane;
+      `CHECK(beat < after.size() && beat < free_before.size() &&
+             (free_reads[i].group == after[beat].data[28 * lane +: 28] ||
+              free_reads[i].group == free_before[beat].data[28 * lane +: 28]),
+             ("egress beat %0d lane %0d during a reply: %07h is neither the word before nor after it",
+              beat, lane, free_reads[i].group))
+    end
+    free_reads.delete();
+  endtask
+
   // Protocol monitors
   // ing_ready: low within four clk_phy cycles of a reset pin, high again within
-  // sixteen of the release, and high at every other time except while an OPEN
-  // holds lane 0.
+  // sixteen of the release, and high at every other time, except on lane 0
+  // behind a waiting configuration command.
   always @(posedge clk_phy) begin
     realtime now;
     now = $realtime;
@@ -691,7 +813,8 @@ module csp_top_tb;
     end else if (!any_reset_pin() &&
                  now - phy_side_release >= (READY_RISE_CYCLES + 1) * PHY_PERIOD_NS) begin
       `CHECK(ing_ready[7:1] == '1, ("ing_ready %b low outside reset", ing_ready))
-      `CHECK(ing_ready[0] || lane0_hold_allowed, ("ing_ready[0] low outside reset and OPEN wait"))
+      `CHECK(ing_ready[0] || lane0_hold_allowed(),
+             ("ing_ready[0] low with fewer than two configuration words behind a waiting command"))
     end
   end
 
@@ -749,7 +872,12 @@ module csp_top_tb;
     egress_ready_percent = 85;
     count_stalls = 1'b1;
     start_filler();
-    open_tags(tags);
+
+    // the MAC spaces its packet headers so that lane 0 is never held
+    foreach (tags[e]) begin
+      send_packet(open_packet(tags[e], 8'd8));
+      wait_phy(HEADER_SPACING_CYCLES);
+    end
 
     for (int round = 0; round < rounds; round++) begin
       if (round > 0) begin
@@ -869,15 +997,18 @@ module csp_top_tb;
     round_all(d, 0, tones);
     read_entry(d);
 
-    // an OPEN waits for the slot of a CLOSE, holding lane 0
-    lane0_hold_allowed = 1'b1;
+    // an OPEN waits for the slot of a CLOSE, and the settings packets queued
+    // behind it fill the decoder and the FIFO, holding lane 0
     push_packet(close_packet(b));
     push_packet(open_packet(d, 8'd4));
+    repeat (3) begin
+      push_packet(loop_packet(5'd2, 5'd5, 5'd0, 5'd3, 16'd3));
+      push_packet(gains_packet(gains));
+    end
     push_reply(0, FILLER_TAG, 0, short_tones(64));
     wait_lanes_idle();
     wait_core(120);
     wait_phy(READY_RISE_CYCLES + 2);
-    lane0_hold_allowed = 1'b0;
     model.settle();
     `CHECK(model.slot_of(d) == 1, ("bench scenario: the model gave tag %h slot %0d, not 1",
                                    d, model.slot_of(d)))
@@ -885,6 +1016,27 @@ module csp_top_tb;
     read_entry(d);
     read_entry(b);
     read_entry(a);
+
+    // every slot refuses its own tag while it drains, then takes a tag that
+    // differs from it in bit 15 alone
+    for (int e = 0; e < SLOTS - 2; e++) push_packet(close_packet(tag_of(e)));
+    for (int e = 0; e < SLOTS - 2; e++) push_packet(open_packet(tag_of(e), 8'd8));
+    wait_lanes_idle();
+
+    // the queued commands go first, then the slots drain
+    wait_core(2 * SLOTS * COMMAND_CYCLES + PIN_TO_TABLE_CYCLES);
+    wait_drain();
+    for (int e = 0; e < SLOTS - 2; e++) push_packet(open_packet(tag_of(e) ^ 16'h8000, 8'd8));
+    wait_lanes_idle();
+    `CHECK(model.slot_of(tag_of(SLOTS - 3) ^ 16'h8000) == SLOTS - 1,
+           ("bench scenario: the model gave tag %h slot %0d, not %0d", tag_of(SLOTS - 3) ^ 16'h8000,
+            model.slot_of(tag_of(SLOTS - 3) ^ 16'h8000), SLOTS - 1))
+    wait_gap();
+    for (int e = 0; e < SLOTS - 2; e++) push_reply_all(tag_of(e) ^ 16'h8000, 0, short_tones(32));
+    wait_lanes_idle();
+    settle();
+    for (int e = 0; e < SLOTS - 2; e++) read_entry(tag_of(e) ^ 16'h8000);
+    read_entry(tag_of(0));
   endtask
 
   // Table changes at the edge of the 64-cycle gap and one cycle inside it
@@ -1231,7 +1383,6 @@ module csp_top_tb;
     wait_core(40);
     close_beat_limit = response_beats + 20;
     close_may_end = 1'b1;
-    lane0_hold_allowed = 1'b1;
     push_packet(close_packet(x));
     push_packet(open_packet(y, 8'd8));
     wait_lanes_idle();
@@ -1243,7 +1394,6 @@ module csp_top_tb;
            ("the readout of a replaced entry did not end with a closing beat"))
     wait_lanes_idle();
     settle();
-    lane0_hold_allowed = 1'b0;
     model.settle();
     read_entry(y);
     read_entry(x);
@@ -1317,15 +1467,18 @@ module csp_top_tb;
     read_entry(e);
     egress_ready_percent = 100;
 
-    // during the second reply every beat is stale
+    // during the second reply every beat is stale, and each group is its
+    // word from before or after the write-back
     tick();
     wait_gap();
+    free_before = model.request(e);
     push_reply_all(e, 1, tones);
     wait_accepted(0, 200);
     data_is_free = 1'b1;
     read_entry(e);
     wait_lanes_idle();
     settle();
+    check_free_reads(e);
     read_entry(e);
 
     // lifetime 1: stale from the second TICK until the next complete round
