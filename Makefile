@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= /opt/eda/bin/python3
 CHECKS_OUT   := $(BUILD)/signoff-ci
 
@@ -19,7 +19,7 @@ bench-ant:
 	signoff run signoff/csp_ant.toml --only lock,design,bench,mutants --out $(CHECKS_OUT)/csp_ant -j $(SIGNOFF_JOBS)
 
 bench-top:
-	signoff run signoff/csp_top.toml --only lock,design,bench --out $(CHECKS_OUT)/csp_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/csp_top.toml --only lock,design,bench,mutants --out $(CHECKS_OUT)/csp_top -j $(SIGNOFF_JOBS)
 
 ci-flow:
 	$(MAKE) LEVEL=csp_ant place-ci
