@@ -182,8 +182,11 @@ case                                    outcome
 table change against replies            A packet that changes the table or the predictions (OPEN,
                                         CLOSE, TICK) is in force for every reply whose first beat
                                         arrives at least 64 ``clk_phy`` cycles after the packet's last
-                                        word. The MAC leaves that gap. A reply that starts inside it is
-                                        matched against the old or the new state, lane by lane.
+                                        word. The MAC leaves that gap. A reply that starts inside it is matched
+against the old or the new state, lane by lane. A TICK also waits for a round
+decision that is in progress, so it is in force only for replies that also
+start at least 256 ``clk_phy`` cycles after the last reply of the previous
+round closed on every lane.
 lanes in different rounds               When the eight lanes report one round of an entry with different
                                         round numbers, every lane's copy of the slot is made fresh, so
                                         its beats are stale until a reply rewrites it. The prediction is
