@@ -15,7 +15,9 @@ synth_run = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 # Messages that fail a synthesis log: an SDC line that could not run or named nothing
 SYNTH_LOG_FAIL := \[SDC-002\]
 
-# Layout: $(call pnr_run,SCRIPT,LOG)
+# Layout: $(call pnr_run,SCRIPT,LOG), with the hooks that give the layout scripts laypnr's own
+# options and commands
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 pnr_run = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
 # Messages that fail a layout log: a constraint that matches nothing or does nothing
