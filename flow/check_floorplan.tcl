@@ -82,10 +82,7 @@ if {$scope eq "placed"} {
     foreach entry $macros {
         lassign $entry name inst
         set box [box_um [$inst getBBox]]
-        set row [expr {$slot / $MACRO_COLUMNS}]
-        set want_x [expr {$MACRO_ORIGIN_X + ($slot % $MACRO_COLUMNS) * $MACRO_PITCH_X}]
-        set want_y [lindex $MACRO_ROW_Y $row]
-        set want_orient [lindex $MACRO_ROW_ORIENT $row]
+        lassign [macro_slot $slot] want_x want_y want_orient
         if {[[$inst getMaster] getName] ne $MACRO_MASTER} { lappend faults "$name is [[$inst getMaster] getName]" }
         if {[$inst getOrient] ne $want_orient} { lappend faults "$name is [$inst getOrient], not $want_orient" }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is [$inst getPlacementStatus]" }
@@ -120,10 +117,12 @@ if {$scope eq "placed"} {
 
     # Neighbours in a row stand at most MACRO_MAX_GAP apart.
     if {[info exists MACRO_MAX_GAP]} {
-        for {set index 1} {$index < [llength $boxes]} {incr index} {
-            if {$index % $MACRO_COLUMNS == 0} continue
-            set gap [expr {[lindex $boxes $index 1 0] - [lindex $boxes [expr {$index - 1}] 1 2]}]
-            if {$gap > $MACRO_MAX_GAP} { lappend faults "[format %.2f $gap] um between [lindex $boxes [expr {$index - 1}] 0] and [lindex $boxes $index 0]" }
+        for {set first 0} {$first < [llength $boxes]} {incr first $MACRO_COLUMNS} {
+            set row [lsort -real -index {1 0} [lrange $boxes $first [expr {$first + $MACRO_COLUMNS - 1}]]]
+            for {set index 1} {$index < [llength $row]} {incr index} {
+                set gap [expr {[lindex $row $index 1 0] - [lindex $row [expr {$index - 1}] 1 2]}]
+                if {$gap > $MACRO_MAX_GAP} { lappend faults "[format %.2f $gap] um between [lindex $row [expr {$index - 1}] 0] and [lindex $row $index 0]" }
+            }
         }
         set extra ", channels of at most $MACRO_MAX_GAP um"
     }
@@ -279,6 +278,30 @@ if {$scope eq "placed"} {
         "[llength $unconnected] faults, such as [lrange $unconnected 0 2]"
 }
 
+# Chain stops behind a net, through buffers and inverters: SI pins, scan outputs and partitions' scan inputs
+proc chain_stops {net} {
+    set stops {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend stops [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} { lappend stops [list flop $inst] }
+            if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} { lappend stops [list block $inst $bit] }
+            if {$pin eq "A" && [regexp {^(BUF|HB[0-9]|INV)} [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
+        }
+    }
+    return $stops
+}
+
 # Scan
 set plain {}
 set off_enable {}
@@ -313,30 +336,40 @@ if {$scope eq "placed"} {
     if {!$SCAN_STITCHED} {
         verdict SKIP chains "not stitched in this flow yet, SI pins are tied low (SCAN_STITCHED 0)"
     } else {
-        # Each chain runs scan_in[k], SI to QN through the flops, buffers between them, to scan_out[k].
+        # Each chain runs from scan_in[k] through SI and QN of its flops, and through the partitions
+        # from their scan_in[k] to scan_out[k], to scan_out[k]. Every flop is on the chain's own clock.
         set faults {}
         set total 0
+        set lengths {}
         for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+            set clock [lindex $SCAN_CHAIN_CLOCKS $chain]
             set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
             set length 0
-            set end ""
-            while {$end eq "" && $length <= $flops} {
-                set next ""
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set pin [[$iterm getMTerm] getName]
-                    if {$pin eq "SI"} { set next [[$inst findITerm QN] getNet]; incr length }
-                    if {$pin eq "A" && [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+            set crossings 0
+            while {1} {
+                set stops [chain_stops $net]
+                if {[llength $stops] != 1} { lappend faults "chain $chain has [llength $stops] ways on after $length flops"; break }
+                lassign [lindex $stops 0] kind item bit
+                if {$kind eq "port"} {
+                    if {$item ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at $item" }
+                    break
+                } elseif {$kind eq "block"} {
+                    incr crossings
+                    set net [[$item findITerm "scan_out\[$bit\]"] getNet]
+                } else {
+                    incr length
+                    set source [clock_port [$item findITerm CLK]]
+                    if {$source ne $clock} { lappend faults "[$item getName] in chain $chain is clocked by '$source'" }
+                    set net [[$item findITerm QN] getNet]
                 }
-                foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_out\[$chain\]"} { set end [$bterm getName] } }
-                if {$end eq "" && $next eq ""} { lappend faults "chain $chain stops after $length flops"; break }
-                set net $next
+                if {$net eq "NULL" || $length > $flops} { lappend faults "chain $chain is cut after $length flops"; break }
             }
             incr total $length
+            lappend lengths "$length[expr {$crossings ? "+$crossings partitions" : ""}]"
         }
         if {$total != $flops} { lappend faults "chains hold $total of $flops scan flops" }
-        expect {![llength $faults]} chains "$SCAN_CHAINS chains through all $flops scan flops" [join $faults "; "]
+        expect {![llength $faults]} chains "$SCAN_CHAINS chains through all $flops scan flops ([join $lengths {, }]), each on one clock" \
+            "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"
     }
 
     # Vt mix

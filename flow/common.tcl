@@ -6,29 +6,96 @@ set level $::env(LEVEL)
 set results_dir $::env(RESULTS_DIR)
 source [file join $flow_dir $level.vars.tcl]
 
-proc read_libraries {} {
+# Hooks for what a router offers beyond OpenROAD's commands; PNR_HOOKS may name a file that
+# redefines them.
+proc cts_options {} { return {} }
+proc even_clock_tree {} {}
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+
+# Cell libraries of a corner, in the versions that sign-off reads (the oldest where the kit has two)
+proc cell_libraries {corner} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend files [lindex [lsort [glob [file join $::platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]] 0]
+        }
+    }
+    return $files
+}
+
+# Macro views of a corner: a view named for the sign-off corner (such as csp_ant_SS.lib) is taken
+# in the version of the corner asked for, and single views as they are.
+proc macro_libraries {corner} {
+    lmap lib $::ADDITIONAL_LIBS { regsub "_$::env(SIGNOFF_CORNER)\\.lib\$" $lib "_$corner.lib" }
+}
+
+# Stages that repair at several corners read each corner's libraries and time it in a scene of
+# its own, with the constraints read for that corner, so that each gets its own derates.
+proc stage_corners {} {
+    if {[info exists ::env(FLOW_CORNERS)]} { return $::env(FLOW_CORNERS) }
+    return [list $::env(SIGNOFF_CORNER)]
+}
+
+proc read_libraries {{corners {}}} {
     global platform_dir
+    if {![llength $corners]} { set corners [stage_corners] }
     read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
     foreach vt {L R SL} {
         read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
     }
     foreach lef $::ADDITIONAL_LEFS { read_lef $lef }
-
-    set corner $::env(SIGNOFF_CORNER)
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            set files [lsort [glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]]
-            read_liberty [lindex $files end]
-        }
+    foreach corner $corners {
+        foreach file [cell_libraries $corner] { read_liberty $file }
     }
-    foreach lib $::ADDITIONAL_LIBS { read_liberty $lib }
+    foreach lib [lsort -unique [concat {*}[lmap corner $corners { macro_libraries $corner }]]] { read_liberty $lib }
     set_dont_use $::DONT_USE_CELLS
 }
 
 # Same files as sign-off reads, with the same mode and corner variables.
-proc read_constraints {} {
-    foreach sdc $::SDC_FILES { read_sdc $sdc }
+proc read_constraints {{corners {}}} {
+    if {![llength $corners]} { set corners [stage_corners] }
+    if {[llength $corners] == 1} {
+        foreach sdc $::SDC_FILES { read_sdc $sdc }
+    } else {
+        foreach corner $corners {
+            set ::SIGNOFF_CORNER $corner
+            foreach sdc $::SDC_FILES { read_sdc -mode $::env(SIGNOFF_MODE)_$corner $sdc }
+        }
+        if {![info exists ::scenes_defined]} {
+            foreach corner $corners {
+                define_scene $corner -mode $::env(SIGNOFF_MODE)_$corner -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
+            }
+            set ::scenes_defined 1
+        }
+    }
     source [file join $::platform_dir setRC.tcl]
+}
+
+# Port buffering and repair leave nets under case analysis alone, so the test controls are released
+# for them in every mode, which gives the scan enable its buffer tree within the limits, and held
+# at their values again afterwards.
+proc with_test_controls_released {script} {
+    set modes [expr {[info exists ::scenes_defined] ? [lmap corner [stage_corners] { string cat $::env(SIGNOFF_MODE)_$corner }] : {{}}}]
+    set held {}
+    foreach mode $modes {
+        if {$mode ne ""} { set_mode $mode }
+        foreach port [get_ports {scan_en test_mode}] {
+            set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+            if {$value in {0 1}} { lappend held [list $mode $value $port] }
+        }
+    }
+    foreach entry $held {
+        lassign $entry mode value port
+        if {$mode ne ""} { set_mode $mode }
+        unset_case_analysis $port
+    }
+    uplevel 1 $script
+    foreach entry $held {
+        lassign $entry mode value port
+        if {$mode ne ""} { set_mode $mode }
+        set_case_analysis $value $port
+    }
+    if {[lindex $modes 0] ne ""} { set_mode [lindex $modes 0] }
 }
 
 proc load_netlist {netlist} {
@@ -47,6 +114,37 @@ proc load_stage {name} {
 proc save_stage {name} {
     write_db [file join $::results_dir $name.odb]
     write_def [file join $::results_dir $name.def]
+}
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB[0-9]|INV|CKINV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# Place of macro slot k: rows in the order of MACRO_ROW_Y, each filled in the direction that
+# MACRO_ROW_RUNS gives it (eastward unless named westward).
+proc macro_slot {slot} {
+    set row [expr {$slot / $::MACRO_COLUMNS}]
+    set column [expr {$slot % $::MACRO_COLUMNS}]
+    if {[info exists ::MACRO_ROW_RUNS] && [lindex $::MACRO_ROW_RUNS $row] eq "westward"} {
+        set column [expr {$::MACRO_COLUMNS - 1 - $column}]
+    }
+    list [expr {$::MACRO_ORIGIN_X + $column * $::MACRO_PITCH_X}] [lindex $::MACRO_ROW_Y $row] [lindex $::MACRO_ROW_ORIENT $row]
 }
 
 # Port bits in the order of a pin order file: a port, a bus (LSB first) or a slice such as

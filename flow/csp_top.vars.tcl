@@ -9,34 +9,36 @@ set DONT_USE_CELLS {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*
                     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 
 # Floorplan
-# 1178 rows of 11813 sites, so the core is whole rows and sites.
-set DIE_AREA      {0 0 640.062 320.22}
-set CORE_AREA     {1.08 1.08 638.982 319.14}
+# Four partition columns at a 176.256 um step between two margins of 23.76 um give 741.312 um, and
+# two partition rows of 140.4 um around an 86.4 um spine give 371.52 um, so about 2:1. The core is
+# 1368 rows of 13688 sites.
+set DIE_AREA      {0 0 741.312 371.52}
+set CORE_AREA     {1.08 1.08 740.232 370.44}
 set PLACE_SITE    asap7sc7p5t
 set PIN_EDGES     [list west [file join $flow_dir csp_top.west.pins] east [file join $flow_dir csp_top.east.pins]]
 set PIN_LAYER     M4
 set PIN_MAX_PITCH 0.288
 
 # Partitions: u_ant0..u_ant3 north (R0), u_ant4..u_ant7 south (MX), pin edges on the spine
-# Columns step 151.2 um (a multiple of the 0.054 um site and the 0.048 um M5 pitch), which
-# leaves 11.18 um channels; rows sit on the 2.16 um grid of rows and M4 tracks.
+# Columns step 176.256 um (a multiple of the 0.054 um site and the 0.048 um M5 pitch), which
+# leaves 11.23 um channels; rows sit on the 2.16 um grid of rows and M4 tracks.
 set MACRO_MASTER       csp_ant
 set MACRO_COLUMNS      4
 set MACRO_ORIGIN_X     23.76
-set MACRO_PITCH_X      151.2
-set MACRO_ROW_Y        {192.24 2.16}
+set MACRO_PITCH_X      176.256
+set MACRO_ROW_Y        {228.96 2.16}
 set MACRO_ROW_ORIENT   {R0 MX}
+# The south row runs east to west, so the core scan chains step from u_ant3 to u_ant4 across the
+# spine rather than across the die.
+set MACRO_ROW_RUNS     {eastward westward}
 set MACRO_ROWS_HALO_X  1.08
 set MACRO_ROWS_HALO_Y  1.08
 set MACRO_MAX_GAP      12.0
 
 # Spine regions
-# The weight engine's request and egress registers are held at the east end, next to their pins.
-# Left free, the placer pulled them 400 um west towards the entry table. The ingress FIFOs find the
-# west end unaided, and a region for them cost 600 ps on their paths to the partitions.
-set SPINE_REGIONS {
-    egress {u_readout.request_tag* u_readout.we_* u_readout.g_entry*} {470.0 128.0 638.0 191.0}
-}
+# No regions. Once the scan swap kept its flops in it, the egress region cost 450 ps at placement
+# on the egress FIFO's read multiplexer, and the placer does better without it.
+set SPINE_REGIONS {}
 
 # Routing
 # Every third M7 track from the die's west edge (k = 0, 3, 6, ...) belongs to the SoC.
@@ -45,15 +47,31 @@ set M7_TRACK_PITCH    0.064
 set M7_RESERVED_EVERY 3
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
-set MIN_CLK_ROUTING_LAYER M4
+
+# Clock tree
+# Trunks run on M6 and M7. The partitions are sinks with the insertion delay of their views.
+set MIN_CLK_ROUTING_LAYER M6
+set MAX_CLK_ROUTING_LAYER M7
+set CTS_HANG_MASTERS  {}
+set CTS_BUFFERS       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set CTS_ROOT_BUFFER   BUFx12_ASAP7_75t_L
+set CTS_MAX_SKEW      30
+set CTS_MAX_SLEW      60
+
+# Repair
+set SETUP_MARGIN      10
+set HOLD_MARGIN       8
 
 # Scan
 # Synchroniser flops (stage1, stage2 of every synchroniser) stay plain and out of the chains.
 set SCAN_ENABLE_PORT  scan_en
 set SCAN_CHAINS       6
-set SCAN_STITCHED     0
-set UNCONSTRAINED_WAIVED [list {scan_out\[[0-3]\]}]
-set UNCONSTRAINED_REASON "the core chains end in the partitions, whose scan_out is tied low until stitching"
+set SCAN_STITCHED     1
+set SCAN_CHAIN_CLOCKS {clk_core clk_core clk_core clk_core clk_phy clk_phy}
+set SCAN_CHAIN_START  {clk_core west clk_phy west}
+set SCAN_CHAIN_CUT    rows
+# The core chains come out of the last partition and end on top flops.
+set SCAN_CHAIN_HEADS  {0 u_ant7/scan_out[0] 1 u_ant7/scan_out[1] 2 u_ant7/scan_out[2] 3 u_ant7/scan_out[3]}
 set SCAN_EXCLUDE      {*.stage1* *.stage2*}
 set TIELO_CELL        TIELOx1_ASAP7_75t_L
 
@@ -66,6 +84,10 @@ set M6_SYMMETRIC      0
 
 # Placement
 set PLACE_DENSITY     0.60
+
+# Fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+set FILL_CELLS        {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # Targets held by the floorplan check
 # The plan sets no utilization at the top, where the partitions fill most of the core.

@@ -18,9 +18,7 @@ if {![llength $banks] || [llength $banks] > $slots} {
 }
 set slot 0
 foreach entry [lsort -dictionary -index 0 $banks] {
-    set x [expr {$MACRO_ORIGIN_X + ($slot % $MACRO_COLUMNS) * $MACRO_PITCH_X}]
-    set y [lindex $MACRO_ROW_Y [expr {$slot / $MACRO_COLUMNS}]]
-    set orientation [lindex $MACRO_ROW_ORIENT [expr {$slot / $MACRO_COLUMNS}]]
+    lassign [macro_slot $slot] x y orientation
     place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation $orientation -exact
     [lindex $entry 1] setPlacementStatus FIRM
     incr slot
@@ -42,7 +40,9 @@ set die_width [lindex $DIE_AREA 2]
 set middle [expr {$track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch}]
 set room [expr {min(($middle - $margin) / [llength $west], ($die_width - $margin - $middle) / [llength $east])}]
 set pitch [expr {floor($room / $track_pitch + 1e-6) * $track_pitch}]
-set pin_size [list $track_pitch 0.192]
+# Pins take the layer's own width, which is the only legal one below 0.12 um.
+set pin_width [expr {double([[[ord::get_db_tech] findLayer $PIN_LAYER] getWidth]) / [$block getDefUnits]}]
+set pin_size [list $pin_width 0.192]
 set pin_y [expr {[lindex $pin_size 1] / 2}]
 
 place_pin -pin_name $clock -layer $PIN_LAYER -location [list $middle $pin_y] -pin_size $pin_size -force_to_die_boundary

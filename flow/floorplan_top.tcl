@@ -26,8 +26,8 @@ set origin [expr {round($M7_TRACK_OFFSET * $dbu)}]
 $grid addGridPatternY $origin [expr {($height - $origin) / $pitch + 1}] $pitch
 
 # Partitions
-# Taken by master and name order, so u_ant0..u_ant3 fill the north row and u_ant4..u_ant7 the
-# south row, which is mirrored so that its pins face the spine.
+# Taken by master and name order, so u_ant0..u_ant3 fill the north row west to east and u_ant4..u_ant7
+# the south row east to west. The south row is mirrored so that its pins face the spine.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $MACRO_MASTER} { lappend partitions [list [$inst getName] $inst] }
@@ -38,10 +38,8 @@ if {[llength $partitions] != $slots} {
 }
 set slot 0
 foreach entry [lsort -dictionary -index 0 $partitions] {
-    set row [expr {$slot / $MACRO_COLUMNS}]
-    set x [expr {$MACRO_ORIGIN_X + ($slot % $MACRO_COLUMNS) * $MACRO_PITCH_X}]
-    place_macro -macro_name [lindex $entry 0] -location [list $x [lindex $MACRO_ROW_Y $row]] \
-        -orientation [lindex $MACRO_ROW_ORIENT $row] -exact
+    lassign [macro_slot $slot] x y orientation
+    place_macro -macro_name [lindex $entry 0] -location [list $x $y] -orientation $orientation -exact
     [lindex $entry 1] setPlacementStatus FIRM
     incr slot
 }

@@ -1,4 +1,4 @@
-# Layout flow: synthesis, floorplan, grid, scan swap and placement, one level at a time
+# Layout flow from synthesis to GDS, one level at a time
 
 BUILD        ?= build
 LEVEL        ?= csp_ant
@@ -16,6 +16,12 @@ export SIGNOFF_MODE   ?= func
 export SIGNOFF_CORNER ?= SS
 export SIGNOFF_ROLE   ?= slow
 
+# Cells that may have no layout in the GDS: the banks, whose kit views are abstract only
+GDS_ALLOW_EMPTY ?= fakeram_.*
+
+# Setup and hold are repaired at the slow and the fast corner together from the clock tree on.
+REPAIR_CORNERS ?= SS FF
+
 # Per level: the top takes the placed partition as a hard macro.
 ifeq ($(LEVEL),csp_top)
 FLOORPLAN_TCL := flow/floorplan_top.tcl
@@ -23,6 +29,8 @@ PARTITION_VIEWS := $(BUILD)/csp_ant/csp_ant.lef $(BUILD)/csp_ant/csp_ant_$(SIGNO
 export SYNTH_BLACKBOXES := csp_ant
 export PARTITION_LEF := $(abspath $(BUILD)/csp_ant/csp_ant.lef)
 export PARTITION_LIB := $(abspath $(BUILD)/csp_ant/csp_ant_$(SIGNOFF_CORNER).lib)
+GDS_EXTRA_LEFS := $(PARTITION_LEF)
+GDS_EXTRA_FILES := $(abspath $(BUILD)/csp_ant/6_final.gds)
 else
 FLOORPLAN_TCL := flow/floorplan_ant.tcl
 endif
@@ -32,13 +40,17 @@ CONSTRAINTS = constraints/$(LEVEL).sdc constraints/grade.tcl
 FLOW_COMMON = flow/common.tcl flow/$(LEVEL).vars.tcl $(CONSTRAINTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power scan place abstract views check-floorplan place-ci equiv flow-selftest
+.PHONY: synth floorplan power scan place cts grt route final abstract views check-floorplan place-ci equiv flow-selftest trunk-share
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 power: $(RESULTS)/2_2_power.odb
 scan: $(RESULTS)/2_3_scan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 abstract: $(RESULTS)/$(LEVEL).lef
 
 # Synthesis
@@ -63,19 +75,55 @@ $(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_power.odb flow/scan_swap.tcl $(FLOW_COMM
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/2_3_scan.log
 
 # Placement and placed timing
-$(RESULTS)/3_place.odb: $(RESULTS)/2_3_scan.odb flow/place.tcl $(FLOW_COMMON)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON)
 	$(call pnr_run,flow/place.tcl,$(LOGS)/3_place.log) || { tail -20 $(LOGS)/3_place.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/3_place.log
 	@grep -E '^(tns|worst slack)' $(LOGS)/3_place.log
 
-# Placed abstract of a partition for the top
-$(RESULTS)/$(LEVEL).lef: $(RESULTS)/3_place.odb flow/abstract.tcl
+# Clock tree, then setup and hold repair at both corners
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/timing.tcl $(FLOW_COMMON)
+	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log) || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_cts.log
+	@grep -E '^(tns|worst slack|corner)' $(LOGS)/4_cts.log
+
+# Global route, repair on its parasitics and antennas
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/timing.tcl $(FLOW_COMMON)
+	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/global_route.tcl,$(LOGS)/5_1_grt.log) || { tail -20 $(LOGS)/5_1_grt.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/5_1_grt.log
+	@grep -E '^(tns|worst slack|corner)' $(LOGS)/5_1_grt.log
+
+# Detailed route
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/timing.tcl $(FLOW_COMMON)
+	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/detail_route.tcl,$(LOGS)/5_2_route.log) || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/5_2_route.log
+	@grep -E '^(tns|worst slack|corner|drc)' $(LOGS)/5_2_route.log
+
+# Fill, final database and DEF, GDS merged from the kit's cells
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/final.tcl $(FLOW_COMMON)
+	$(call pnr_run,flow/final.tcl,$(LOGS)/6_final.log) || { tail -20 $(LOGS)/6_final.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/6_final.log
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(RESULTS)/6_final.def -rd output=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	    -rd extra_lefs="$(GDS_EXTRA_LEFS)" -rd extra_gds="$(GDS_EXTRA_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@grep '^gds merge' $(LOGS)/6_gds.log
+
+# Share of the clock trunks' wire on their layers, from the routed DEF
+TRUNK_LAYERS ?= $(if $(filter csp_top,$(LEVEL)),M6$(comma)M7,M5$(comma)M6)
+trunk-share: $(RESULTS)/6_final.odb flow/trunk_share.py
+	@mkdir -p $(REPORTS)
+	python3 flow/trunk_share.py $(RESULTS)/6_final.def --layers $(TRUNK_LAYERS) --min-share 0.90 > $(REPORTS)/trunk_share.rpt; \
+	  status=$$?; cat $(REPORTS)/trunk_share.rpt; exit $$status
+
+# Routed abstract of a partition for the top
+$(RESULTS)/$(LEVEL).lef: $(RESULTS)/6_final.odb flow/abstract.tcl
 	$(call pnr_run,flow/abstract.tcl,$(LOGS)/4_abstract.log) || { tail -20 $(LOGS)/4_abstract.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_abstract.log
 
-# Timing views of a partition, one corner a session
+# Timing views of the routed partition, one corner a session
 VIEW_ROLES := SS:slow FF:fast TT:typical
-$(RESULTS)/$(LEVEL)_%.lib: $(RESULTS)/3_place.odb flow/views.tcl $(FLOW_COMMON)
+$(RESULTS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(FLOW_COMMON)
 	SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(lastword $(subst :, ,$(filter $*:%,$(VIEW_ROLES)))) \
 	    $(call pnr_run,flow/views.tcl,$(LOGS)/4_views_$*.log) || { tail -20 $(LOGS)/4_views_$*.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_views_$*.log
@@ -101,21 +149,26 @@ check-floorplan: $(RESULTS)/3_place.odb flow/check_floorplan.tcl
 # For CI: the flow through placement, its log checks and the floorplan check
 place-ci: check-floorplan
 
-# Equivalence of the placed netlist with the RTL
-equiv: $(RESULTS)/3_place.odb
-	$(call equiv_run,$(LEVEL),$(RTL_FILELIST),$(RESULTS)/3_place.odb,$(RESULTS)/equiv)
+# Equivalence of a stage's netlist with the RTL (default: placement; EQUIV_STAGE=5_2_route for the routed one)
+EQUIV_STAGE ?= 3_place
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb
+	$(call equiv_run,$(LEVEL),$(RTL_FILELIST),$(RESULTS)/$(EQUIV_STAGE).odb,$(RESULTS)/equiv)
 
 # The flow's own checks, each seen to fail on a planted fault
 SELFTEST := $(RESULTS)/selftest
-flow-selftest: $(RESULTS)/3_place.odb flow/tests/break_placed.tcl flow/tests/broken.sdc flow/tests/timing_broken.tcl
+flow-selftest: $(RESULTS)/3_place.odb flow/tests/break_placed.tcl flow/tests/broken.sdc flow/tests/timing_broken.tcl \
+    flow/trunk_share.py flow/tests/trunk_low.def
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	$(call pnr_run,flow/tests/break_placed.tcl,$(SELFTEST)/break.log) || { tail -20 $(SELFTEST)/break.log; exit 1; }
 	! CHECK_SCOPE=placed CHECK_DEF=$(SELFTEST)/broken.def CHECK_REPORT=$(SELFTEST)/check_placed.rpt \
 	    $(call pnr_run,flow/check_floorplan.tcl,$(SELFTEST)/check_placed.log)
-	@for item in macros keep-outs pins supply; do \
+	@for item in macros keep-outs pins supply chains; do \
 	    grep -q "^FAIL $$item " $(SELFTEST)/check_placed.rpt || { echo "selftest: $$item fault not caught"; exit 1; }; done
 	! $(call pnr_run,flow/tests/timing_broken.tcl,$(SELFTEST)/timing.log)
 	@grep -qE '$(PNR_LOG_FAIL)' $(SELFTEST)/timing.log || { echo "selftest: unmatched constraint not caught"; exit 1; }
 	@grep -q 'unconstrained' $(SELFTEST)/timing.log || { echo "selftest: unconstrained endpoint not caught"; exit 1; }
+	! python3 flow/trunk_share.py flow/tests/trunk_low.def > $(SELFTEST)/trunk.log
+	@grep -q '^trunk share FAIL' $(SELFTEST)/trunk.log || { echo "selftest: low trunk share not caught"; exit 1; }
 	@grep '^FAIL' $(SELFTEST)/check_placed.rpt
+	@cat $(SELFTEST)/trunk.log
 	@echo "selftest: every planted fault was caught"

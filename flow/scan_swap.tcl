@@ -31,8 +31,11 @@ foreach inst [$block getInsts] {
     set pins {}
     foreach pin {D CLK QN} { dict set pins $pin [[$inst findITerm $pin] getNet] }
     set name [$inst getName]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $name]
+    # The twin is a new instance, so it takes over the region that the floorplan gave the flop.
+    if {$region ne "NULL"} { $region addInst $inst }
     dict for {pin net} $pins { if {$net ne "NULL"} { [$inst findITerm $pin] connect $net } }
     [$inst findITerm SE] connect $scan_enable
     [$inst findITerm SI] connect $tie_net

@@ -1,9 +1,10 @@
-# Timing view of the placed partition at one corner
-source [file join [file dirname [info script]] common.tcl]
+# Timing view of the routed partition at one corner
 set ::timing_views 1
-load_stage 3_place
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+load_stage 6_final
 
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set corner $::env(SIGNOFF_CORNER)
 write_timing_model -library_name ${level}_$corner [file join $results_dir ${level}_$corner.lib]

@@ -42,4 +42,13 @@ foreach inst [$block getInsts] {
     if {$supply ne "NULL"} { $supply disconnect; break }
 }
 
+# Chains: one flop's SI taken off its chain and tied to its own QN
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect [[$inst findITerm QN] getNet]
+    break
+}
+
 write_def [file join $results_dir selftest broken.def]
