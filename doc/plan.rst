@@ -572,18 +572,21 @@ estimate allowed for.
 Floorplan
 ---------
 
-The partition is about 140 x 125 um at 53% utilisation of standard cells
-after scan insertion plus macros over the core. Its pins sit on its south
-edge with the clock pin in the middle. The banks stand in two rows of four
-across the north part, each R0, each with a pin channel of about 10 um on its
+The partition is 165.024 x 140.4 um (die; run r06). The twelve banks (12 x
+702.2 um2) and the first scan netlist's cells and taps (3,530 um2) make
+11,957 um2, so 53% starting utilisation needs 22,560 um2 of core, and six bank
+columns set the width. Its pins sit on its south edge with the clock pin in
+the middle. The banks stand in two rows of six across the north part, each R0, each with a pin channel of about 10 um on its
 west side for its control and hold buffers. The update and correlation
 datapath sits directly south of the banks, and the rotator and grouper next
 to the south pins, so data runs pins, rotator, grouper, update, banks and
 back. The partition routes on M1 to M6, with its supply pins on M6.
 
-The top is about 640 x 320 um. ``u_ant0`` to ``u_ant3`` (R0) form the north
-row and ``u_ant4`` to ``u_ant7`` (MX) the south row, so every pin edge faces
-the spine, with channels of at most 12 um. The ingress pins are on the west
+The top is 741.312 x 371.52 um (2:1; run r06). ``u_ant0`` to ``u_ant3`` (R0)
+form the north row from west to east, and ``u_ant4`` to ``u_ant7`` (MX) the
+south row from east to west, so every pin edge faces the spine and the core
+scan chains pass from one partition to the next without crossing the die. The
+channels between partitions are 11.23 um. The ingress pins are on the west
 edge and the egress pins on the east edge, in the orders of the pin files. The
 top routes signals on M1 to M7 and keeps every third M7 track (k = 0, 3, 6 and
 so on, offset 0.016 um, pitch 0.064 um, from the die's west edge) empty for

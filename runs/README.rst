@@ -59,3 +59,23 @@ clock tree. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - `r05 <r05_partition_signoff.rst>`_
+     - 475257f
+     - csp_ant
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +42.5 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - 0
+     - 23,169 die; 4,258 cells and 8,427 banks
+   * - `r06 <r06_routing.rst>`_
+     - 475257f
+     - csp_top
+     - GDS; sign-off slack and electrical only
+     - +77.5 (flow), +85.5 (sign-off)
+     - 0
+     - +6.6 (flow), +8.3 (sign-off, FF)
+     - 0
+     - 0
+     - 275,409 die; 14,200 cells, 73% placed

@@ -42,5 +42,6 @@ gate's test enable, which shows only in scan mode, where the bench does not
 run); 60 of 12,982 compare points of the RTL check rest on 20,000 random
 cycles rather than a proof.
 
-The layout scripts of this run were the working copy of the flow at the time
-of the run; they are committed with the flow's next commit.
+The layout scripts of this run are those of commit 475257f, which committed
+them after the run; the database was not rebuilt from that commit before the
+run.
