@@ -72,7 +72,8 @@ open.
      - Bumps are fed over their 16 um footprints, the split is 0.3% in the
        partition and 1.7% at the top, and the M8 and M9 straps are sized
        from the top share.
-     - sign-off ``ir`` at both levels (open: not run yet)
+     - sign-off ``ir``: the partition passes at 0.155% (r05); the top with the
+       bump feed points is open, not run yet
    * - DR7
      - On a fresh round every partition's sums are zero, and a vectoring
        CORDIC on (0, 0) returns about 1.74 rad, which the loop would take as
@@ -101,7 +102,7 @@ open.
      - medium
      - A double error makes both groups of the word fresh for the update and
        both readout beats stale with zero data.
-     - partition bench, ``test=inject``; top bench, ``test=inject`` (open: fails on lane 0's ready check)
+     - partition bench, ``test=inject``; top bench, ``test=inject``
    * - DR11
      - A reply cut without ``last`` and followed by another tag's reply would
        continue the first one and overrun its bank.
@@ -116,7 +117,7 @@ open.
      - Each partition holds a copy of every entry's context, the tag match
        is a fixed two-cycle pipeline that never stalls, and the FIFO holds
        the round trip plus two entries.
-     - top bench, ``test=workload`` (``ingress_stall_cycles`` 0) (open: 22 stall cycles before lane 0's hold was narrowed)
+     - top bench, ``test=workload`` (``ingress_stall_cycles`` 0)
    * - R1
      - One weak complete reply made the plan zero the loop while the banks
        kept estimates in the old phase reference. The next reply then
