@@ -79,3 +79,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0
      - 275,409 die; 14,200 cells, 73% placed
+   * - `r07 <r07_top_function_checks.rst>`_
+     - 154d84e
+     - csp_top
+     - sign-off lock, design, bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
