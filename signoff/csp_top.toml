@@ -1,6 +1,8 @@
 # Top: the sign-off configuration that follows the implementation
 include = ["signoff/csp_top.limits.toml", "signoff/csp_top.bumps.toml"]
 design = "designs/csp_top.json"
+# The top runs eight partitions flat in its layout checks, so every tool gets four times its time.
+patience = 4
 
 [files]
 synth = "build/csp_top/synth.v"
