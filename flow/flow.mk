@@ -39,8 +39,17 @@ RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILELIST) 2>/dev/nul
 CONSTRAINTS = constraints/$(LEVEL).sdc constraints/grade.tcl
 FLOW_COMMON = flow/common.tcl flow/$(LEVEL).vars.tcl $(CONSTRAINTS)
 
+# Stages depend on the content of their sources, not on their dates: each source has a hash file
+# that is rewritten only when the hash changes, so a checkout or a touched file redoes nothing.
+STAMPS := $(BUILD)/stamps
+stamped = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+.PHONY: FORCE_STAMP
+$(STAMPS)/%.sha256: % FORCE_STAMP
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power scan place cts grt route final abstract views check-floorplan place-ci equiv flow-selftest trunk-share
+.PHONY: synth floorplan power scan place cts grt route final netlist abstract views check-floorplan place-ci equiv flow-selftest trunk-share
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
@@ -51,63 +60,69 @@ cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+netlist: $(RESULTS)/6_final.v
 abstract: $(RESULTS)/$(LEVEL).lef
 
 # Synthesis
-$(RESULTS)/synth.v: $(RTL_FILELIST) $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl
+$(RESULTS)/synth.v: $(call stamped,$(RTL_FILELIST) $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl)
 	@mkdir -p $(LOGS)
 	$(call synth_run,$(LEVEL),$(RTL_FILELIST),$(RESULTS)) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@! grep -E '$(SYNTH_LOG_FAIL)' $(LOGS)/1_synth.log
 
 # Floorplan: outline, rows, banks and pins
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/synth.v $(FLOORPLAN_TCL) $(wildcard flow/$(LEVEL)*.pins) $(FLOW_COMMON) $(PARTITION_VIEWS)
+$(RESULTS)/2_1_floorplan.odb: $(call stamped,$(RESULTS)/synth.v $(FLOORPLAN_TCL) $(wildcard flow/$(LEVEL)*.pins) $(FLOW_COMMON) $(PARTITION_VIEWS))
 	$(call pnr_run,$(FLOORPLAN_TCL),$(LOGS)/2_1_floorplan.log) || { tail -20 $(LOGS)/2_1_floorplan.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/2_1_floorplan.log
 
 # Taps and power grid
-$(RESULTS)/2_2_power.odb: $(RESULTS)/2_1_floorplan.odb flow/power.tcl flow/pdn_$(subst csp_,,$(LEVEL)).tcl $(FLOW_COMMON)
+$(RESULTS)/2_2_power.odb: $(RESULTS)/2_1_floorplan.odb $(call stamped,flow/power.tcl flow/pdn_$(subst csp_,,$(LEVEL)).tcl $(FLOW_COMMON))
 	$(call pnr_run,flow/power.tcl,$(LOGS)/2_2_power.log) || { tail -20 $(LOGS)/2_2_power.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/2_2_power.log
 
 # Scan flops
-$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_power.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_power.odb $(call stamped,flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call pnr_run,flow/scan_swap.tcl,$(LOGS)/2_3_scan.log) || { tail -20 $(LOGS)/2_3_scan.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/2_3_scan.log
 
 # Placement and placed timing
-$(RESULTS)/3_place.odb: $(RESULTS)/2_3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_3_scan.odb $(call stamped,flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON))
 	$(call pnr_run,flow/place.tcl,$(LOGS)/3_place.log) || { tail -20 $(LOGS)/3_place.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/3_place.log
 	@grep -E '^(tns|worst slack)' $(LOGS)/3_place.log
 
 # Clock tree, then setup and hold repair at both corners
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/timing.tcl $(FLOW_COMMON)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamped,flow/cts.tcl flow/timing.tcl $(FLOW_COMMON))
 	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/cts.tcl,$(LOGS)/4_cts.log) || { tail -20 $(LOGS)/4_cts.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_cts.log
 	@grep -E '^(tns|worst slack|corner)' $(LOGS)/4_cts.log
 
 # Global route, repair on its parasitics and antennas
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/timing.tcl $(FLOW_COMMON)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamped,flow/global_route.tcl flow/timing.tcl $(FLOW_COMMON))
 	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/global_route.tcl,$(LOGS)/5_1_grt.log) || { tail -20 $(LOGS)/5_1_grt.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/5_1_grt.log
 	@grep -E '^(tns|worst slack|corner)' $(LOGS)/5_1_grt.log
 
 # Detailed route
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/timing.tcl $(FLOW_COMMON)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamped,flow/detail_route.tcl flow/timing.tcl $(FLOW_COMMON))
 	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/detail_route.tcl,$(LOGS)/5_2_route.log) || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/5_2_route.log
 	@grep -E '^(tns|worst slack|corner|drc)' $(LOGS)/5_2_route.log
 
 # Fill, final database and DEF, GDS merged from the kit's cells
-$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/final.tcl $(FLOW_COMMON)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(call stamped,flow/final.tcl $(FLOW_COMMON))
 	$(call pnr_run,flow/final.tcl,$(LOGS)/6_final.log) || { tail -20 $(LOGS)/6_final.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/6_final.log
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds_merge.py
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call stamped,flow/gds_merge.py)
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(RESULTS)/6_final.def -rd output=$@ -rd platform_dir=$(PLATFORM_DIR) \
 	    -rd extra_lefs="$(GDS_EXTRA_LEFS)" -rd extra_gds="$(GDS_EXTRA_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	@grep '^gds merge' $(LOGS)/6_gds.log
+
+# Routed gate netlist
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb $(call stamped,flow/netlist.tcl $(FLOW_COMMON))
+	$(call pnr_run,flow/netlist.tcl,$(LOGS)/6_netlist.log) || { tail -20 $(LOGS)/6_netlist.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/6_netlist.log
 
 # Share of the clock trunks' wire on their layers, from the routed DEF
 TRUNK_LAYERS ?= $(if $(filter csp_top,$(LEVEL)),M6$(comma)M7,M5$(comma)M6)
@@ -117,13 +132,13 @@ trunk-share: $(RESULTS)/6_final.odb flow/trunk_share.py
 	  status=$$?; cat $(REPORTS)/trunk_share.rpt; exit $$status
 
 # Routed abstract of a partition for the top
-$(RESULTS)/$(LEVEL).lef: $(RESULTS)/6_final.odb flow/abstract.tcl
+$(RESULTS)/$(LEVEL).lef: $(RESULTS)/6_final.odb $(call stamped,flow/abstract.tcl)
 	$(call pnr_run,flow/abstract.tcl,$(LOGS)/4_abstract.log) || { tail -20 $(LOGS)/4_abstract.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_abstract.log
 
 # Timing views of the routed partition, one corner a session
 VIEW_ROLES := SS:slow FF:fast TT:typical
-$(RESULTS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+$(RESULTS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(call stamped,flow/views.tcl $(FLOW_COMMON))
 	SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(lastword $(subst :, ,$(filter $*:%,$(VIEW_ROLES)))) \
 	    $(call pnr_run,flow/views.tcl,$(LOGS)/4_views_$*.log) || { tail -20 $(LOGS)/4_views_$*.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_views_$*.log
