@@ -36,6 +36,34 @@ early-top:
 	$(MAKE) LEVEL=csp_top synth
 	signoff run signoff/csp_top.toml --early $(BUILD)/csp_top/synth.v --out $(CHECKS_OUT)/csp_top.early -j $(SIGNOFF_JOBS)
 
+# Whole sign-off, outside CI: both levels rebuilt from their sources to GDS, the sign-off command
+# at each level (the partition first, since the top's levels check reads its run), then the
+# project's own checks and the hand-off views. Every part runs even when another fails, and the
+# target fails unless both levels give SIGNOFF PASS and every own check passes.
+.PHONY: signoff layouts signoff-ant signoff-top own-checks handoff-all
+signoff:
+	$(MAKE) layouts
+	$(MAKE) -k signoff-ant signoff-top own-checks handoff-all
+
+layouts:
+	$(MAKE) LEVEL=csp_ant final netlist
+	$(MAKE) LEVEL=csp_top final netlist
+	$(MAKE) signoff/csp_top.bumps.toml
+
+signoff-ant signoff-top: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/csp_$*.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/csp_$*.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/csp_$*.log; tail -1 $(BUILD)/signoff/csp_$*.log; \
+	    [ $$status -eq 0 ] && tail -1 $(BUILD)/signoff/csp_$*.log | grep -q '^SIGNOFF PASS'
+
+own-checks: xcheck check-m7
+	$(MAKE) -k LEVEL=csp_ant check-floorplan check-final trunk-share
+	$(MAKE) -k LEVEL=csp_top check-floorplan check-final trunk-share
+
+handoff-all:
+	$(MAKE) LEVEL=csp_ant handoff
+	$(MAKE) LEVEL=csp_top handoff
+
 # Layout picture of a level at one stage (default: placement; PICTURE_STAGE=6_final for the routed layout)
 PICTURE_STAGE ?= 3_place
 picture: $(RESULTS)/$(PICTURE_STAGE).def flow/picture.tcl

@@ -56,7 +56,7 @@ if {$scope eq "scan" && ![llength $TARGET_UTILIZATION]} {
         [format "%.1f%% on the first scan netlist, target %s-%s%%" $used $low $high] \
         [format "%.1f%% on the first scan netlist, outside %s-%s%%" $used $low $high]
 } else {
-    verdict INFO utilization [format "%.1f%% placed" [utilization $block]]
+    verdict INFO utilization [format "%.1f%% %s" [utilization $block] $scope]
 }
 
 if {$scope eq "placed"} {
@@ -69,6 +69,13 @@ if {$scope eq "placed"} {
     expect {$die_ok && $core_ok} outline "die $die, core $core as set" "die $die, core $core against $DIE_AREA, $CORE_AREA"
     set width [lindex $die 2]
     set height [lindex $die 3]
+
+    # Aspect: the top about 2:1 with its long side horizontal, the partition near-square and wider than tall
+    lassign [dict get {csp_top {1.8 2.2} csp_ant {1.0 1.25}} $level] low high
+    set aspect [expr {$width / $height}]
+    expect {$aspect >= $low && $aspect <= $high} aspect \
+        [format "%.3f (%.3f x %.3f um), target %s-%s" $aspect $width $height $low $high] \
+        [format "%.3f (%.3f x %.3f um), outside %s-%s" $aspect $width $height $low $high]
 
     # Macros
     set macros {}
@@ -371,8 +378,10 @@ if {$scope eq "placed"} {
         expect {![llength $faults]} chains "$SCAN_CHAINS chains through all $flops scan flops ([join $lengths {, }]), each on one clock" \
             "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"
     }
+}
 
-    # Vt mix
+# Vt mix, on the placed and on the routed design
+if {$scope in {placed final}} {
     set counts {L 0 R 0 SL 0}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]

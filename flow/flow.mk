@@ -49,7 +49,7 @@ $(STAMPS)/%.sha256: % FORCE_STAMP
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power scan place cts grt route final netlist abstract views check-floorplan place-ci equiv flow-selftest trunk-share
+.PHONY: synth floorplan power scan place cts grt route final netlist abstract views handoff check-floorplan check-final place-ci equiv flow-selftest trunk-share
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
@@ -145,6 +145,22 @@ $(RESULTS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(call stamped,flow/views.tcl 
 
 views: $(foreach corner,SS FF TT,$(RESULTS)/$(LEVEL)_$(corner).lib)
 
+# Hand-off views of a routed level: GDS, abstract, timing views at each corner, netlist,
+# parasitics and the constraints of each mode
+HANDOFF := $(BUILD)/handoff/$(LEVEL)
+handoff: $(RESULTS)/6_final.gds $(RESULTS)/$(LEVEL).lef views $(RESULTS)/6_final.v $(call stamped,flow/handoff.tcl $(FLOW_COMMON))
+	@mkdir -p $(HANDOFF)
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) $(call pnr_run,flow/handoff.tcl,$(LOGS)/7_handoff_$$mode.log) \
+	        || { tail -20 $(LOGS)/7_handoff_$$mode.log; exit 1; }; \
+	    ! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/7_handoff_$$mode.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(LEVEL).v
+	cp $(RESULTS)/$(LEVEL).lef $(RESULTS)/$(LEVEL)_SS.lib $(RESULTS)/$(LEVEL)_TT.lib $(RESULTS)/$(LEVEL)_FF.lib $(HANDOFF)/
+	cp flow/$(LEVEL)*.pins $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # The top's partition views come from the partition's own run.
 ifeq ($(LEVEL),csp_top)
 $(PARTITION_VIEWS) &: FORCE
@@ -160,6 +176,13 @@ check-floorplan: $(RESULTS)/3_place.odb flow/check_floorplan.tcl
 	CHECK_SCOPE=placed CHECK_DEF=$(RESULTS)/3_place.def CHECK_REPORT=$(REPORTS)/check_placed.rpt \
 	    $(call pnr_run,flow/check_floorplan.tcl,$(LOGS)/check_placed.log) || { tail -20 $(LOGS)/check_placed.log; exit 1; }
 	@cat $(REPORTS)/check_scan.rpt $(REPORTS)/check_placed.rpt
+
+# Vt mix of the routed design, after every repair
+check-final: $(RESULTS)/6_final.odb flow/check_floorplan.tcl
+	@mkdir -p $(REPORTS)
+	CHECK_SCOPE=final CHECK_DEF=$(RESULTS)/6_final.def CHECK_REPORT=$(REPORTS)/check_final.rpt \
+	    $(call pnr_run,flow/check_floorplan.tcl,$(LOGS)/check_final.log) || { tail -20 $(LOGS)/check_final.log; exit 1; }
+	@cat $(REPORTS)/check_final.rpt
 
 # For CI: the flow through placement, its log checks and the floorplan check
 place-ci: check-floorplan

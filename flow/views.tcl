@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_final
 
+# Arcs count from the pins, so the views carry no driving cell of the SDC's.
+set_drive 0 [all_inputs]
+
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set corner $::env(SIGNOFF_CORNER)
