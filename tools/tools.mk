@@ -66,4 +66,4 @@ endef
 
 # Simulation: $(call sim_run,FILELIST,EXTRA_FILES,TOP,PLUSARGS,LOG)
 # Four-state by default, so registers start unknown.
-sim_run = $(SIM) sim -f $(1) $(2) --top $(3) $(4) > $(5) 2>&1
+sim_run = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) $(2) --top $(3) $(4) > $(5) 2>&1
