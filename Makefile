@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/scan/scan.mk
 
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= /opt/eda/bin/python3
@@ -56,7 +57,7 @@ signoff-ant signoff-top: signoff-%:
 	    status=$$?; grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/csp_$*.log; tail -1 $(BUILD)/signoff/csp_$*.log; \
 	    [ $$status -eq 0 ] && tail -1 $(BUILD)/signoff/csp_$*.log | grep -q '^SIGNOFF PASS'
 
-own-checks: xcheck check-m7
+own-checks: xcheck check-m7 scan-check
 	$(MAKE) -k LEVEL=csp_ant check-floorplan check-final trunk-share
 	$(MAKE) -k LEVEL=csp_top check-floorplan check-final trunk-share
 
