@@ -32,3 +32,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[coverage.exclude]]
+module = "csp_ant_sincos_rom"
+text = ["default: value = 13'd0;"]
+reason = "the rotator folds the 10-bit turn into a table index of 256 minus or plus an 8-bit offset, so no index above 256 reaches the quarter-wave table"

@@ -735,6 +735,10 @@ module csp_ant_tb;
     int gains[4][4] = '{'{0, 1, 128, 255}, '{255, 0, 1, 128}, '{64, 200, 17, 250}, '{32, 96, 224, 160}};
     logic [23:0] phases[4] = '{24'h0, 24'h200000, 24'h200000, 24'h5a0000};
     int first_index[4] = '{-128, -132, -128, -64};
+    logic [31:0] step_samples[10] = '{32'h80008000, 32'h7fff7fff, 32'h80008000, 32'h7fff7fff,
+                                      32'h80008000, 32'h7fff7fff, 32'h80007fff, 32'h7fff8000,
+                                      32'h80008000, 32'h58007fff};
+    int step_gains[10] = '{0, 160, 255, 200, 255, 255, 255, 176, 255, 224};
 
     for (int s = 0; s < 4; s++) open_slot(s, 24'h0, 0, 0, 0);
     for (int round = 0; round < 4; round++) begin
@@ -755,6 +759,17 @@ module csp_ant_tb;
       end
       drain();
       for (int s = 0; s < 4; s++) read_words(s, 0, 18 + s);
+    end
+
+    // full-scale steps up at high gains, between full steps down
+    open_slot(5, 24'h0, 0, 0, 0);
+    sample_mode = SAMPLE_FIXED;
+    foreach (step_samples[i]) begin
+      if (i > 0) load_context(5, 24'h0, 0, i, step_gains[i]);
+      fixed_sample = step_samples[i];
+      send_reply(5, 1, -16, 32);
+      drain();
+      read_words(5, 0, 3);
     end
   endtask
 
@@ -986,6 +1001,7 @@ module csp_ant_tb;
 
   task automatic run_inject();
     int cases[$];
+    int high_words[2] = '{8'ha5, 8'h5a};
     int bit0, bit1, slot, word;
     bit enable0, enable1;
 
@@ -1037,6 +1053,15 @@ module csp_ant_tb;
     for (int s = 0; s < STREAMS; s++) send_reply(s, 1, -32, 64);
     drain();
     for (int s = 0; s < STREAMS; s++) read_words(s, 0, 5);
+
+    // doubles in full-length replies at two words that differ in every bit of the word number
+    foreach (high_words[i]) begin
+      put_command(CMD_INJECT, 6, inject_data(high_words[i], position_of_data(7), 1,
+                                             position_of_data(44), 1));
+      send_reply(6, 1, -2048, 4096);
+      drain();
+      foreach (high_words[j]) read_words(6, high_words[j] - 1, 3);
+    end
   endtask
 
   task automatic run_framing();
@@ -1077,6 +1102,19 @@ module csp_ant_tb;
     drain();
     read_all(0, 7);
     read_words(3, 0, 6);
+
+    // a CONTEXT in the cycle of its own slot's first beat comes after it, on every slot
+    for (int s = 0; s < STREAMS; s++) begin
+      load_context(s, 24'h0c0000 * s, 40 * s - 200, 20 + s, 16 * s + 40);
+      set_channel(7000.0, 0.0002, 0.05 * s, 0.3, 24'h0c0000 * s, 40 * s - 200);
+      space_close();
+      post_command(CMD_CONTEXT, s, context_data(24'h800000 ^ (24'h0c0000 * s), 24'(200 - 40 * s),
+                                                8'(120 + s), 8'(250 - 16 * s)));
+      put_beat(1, 0, 1, s, -16);
+      for (int b = 1; b < 32; b++) put_beat(0, b == 31, 1, s, -16 + b);
+      drain();
+      read_words(s, 0, 3);
+    end
 
     // unknown replies by tone_known or by a slot beyond STREAMS
     reports_before = report_count;
@@ -1124,6 +1162,24 @@ module csp_ant_tb;
     if (report_count != reports_before + 2)
       fail($sformatf("%0d reports from two closes beside commands of other slots",
                      report_count - reports_before));
+
+    // Two closes in one cycle, a cut and a single-beat reply, eight times spaced
+    // and eight times right behind a third close. With three closes a turn the pair
+    // falls at every position of any close queue up to eight deep. In the tight
+    // case only the third report may be dropped.
+    for (int turn = 0; turn < 16; turn++) begin
+      send_reply(turn % 4, 1, 5, 1);
+      if (turn < 8) begin
+        send_reply((turn + 1) % 4, 1, -20, 30, 0);
+        while (pin_cycle + 1 - last_close_cycle < CLOSE_SPACING) next_cycle();
+      end else begin
+        put_beat(1, 0, 1, (turn + 1) % 4, -20);
+      end
+      put_beat(1, 1, 1, (turn + 2) % 4, 30 + turn);
+      if (turn >= 8) ant.reports[$].removable = 1;
+    end
+    drain();
+    ant.reports.delete();
 
     // a burst of closes may overflow the report queue, but the first two always leave
     drain();
@@ -1196,6 +1252,15 @@ module csp_ant_tb;
     read_words(2, 0, 4);
     reset_core(64);
     read_words(2, 0, 4);
+
+    // a cut reply keeps the fresh flag that the reset set, so its words read stale
+    for (int s = 0; s < 3; s++) begin
+      send_reply(s, 1, -16, 40, 0);
+      space_close();
+      put_cut();
+    end
+    drain();
+    for (int s = 0; s < 3; s++) read_words(s, 0, 3);
     send_reply(2, 1, -16, 48);
     drain();
     read_words(2, 0, 4);
