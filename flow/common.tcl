@@ -49,6 +49,7 @@ proc read_libraries {{corners {}}} {
     }
     foreach lib [lsort -unique [concat {*}[lmap corner $corners { macro_libraries $corner }]]] { read_liberty $lib }
     set_dont_use $::DONT_USE_CELLS
+    if {[info exists ::HOLD_CELLS]} { unset_dont_use $::HOLD_CELLS }
 }
 
 # Same files as sign-off reads, with the same mode and corner variables.

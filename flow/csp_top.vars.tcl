@@ -59,8 +59,11 @@ set CTS_MAX_SKEW      30
 set CTS_MAX_SLEW      60
 
 # Repair
+# The kit's delay cells are barred with the other weak cells, but most hold repair here is on
+# scan shift paths, where one delay cell does the work of two buffers.
 set SETUP_MARGIN      10
 set HOLD_MARGIN       8
+set HOLD_CELLS        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Scan
 # Synchroniser flops (stage1, stage2 of every synchroniser) stay plain and out of the chains.

@@ -113,7 +113,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(call stamped,flow/final.tcl $
 	$(call pnr_run,flow/final.tcl,$(LOGS)/6_final.log) || { tail -20 $(LOGS)/6_final.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/6_final.log
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call stamped,flow/gds_merge.py)
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call stamped,flow/gds_merge.py) $(GDS_EXTRA_FILES)
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(RESULTS)/6_final.def -rd output=$@ -rd platform_dir=$(PLATFORM_DIR) \
 	    -rd extra_lefs="$(GDS_EXTRA_LEFS)" -rd extra_gds="$(GDS_EXTRA_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
@@ -163,8 +163,8 @@ handoff: $(RESULTS)/6_final.gds $(RESULTS)/$(LEVEL).lef views $(RESULTS)/6_final
 
 # The top's partition views come from the partition's own run.
 ifeq ($(LEVEL),csp_top)
-$(PARTITION_VIEWS) &: FORCE
-	$(MAKE) LEVEL=csp_ant BUILD=$(BUILD) abstract views
+$(PARTITION_VIEWS) $(GDS_EXTRA_FILES) &: FORCE
+	$(MAKE) LEVEL=csp_ant BUILD=$(BUILD) final abstract views
 FORCE:
 endif
 
