@@ -89,3 +89,23 @@ clock tree. The record of each run is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - `r08 <r08_top_first_whole_run.rst>`_
+     - ac67a4f
+     - both
+     - partition SIGNOFF PASS again; top stopped after rtl and gatesim failed on a stale netlist
+     - +44.7 (ant, sign-off)
+     - 0
+     - +8.6 (ant, sign-off, FF)
+     - 0
+     - 0
+     - 23,169 die (ant)
+   * - `r09 <r09_top_hold_cells.rst>`_
+     - 681b8af
+     - csp_top
+     - GDS, flow figures
+     - +52.6 (flow)
+     - 0
+     - +5.6 (flow, FF)
+     - 0
+     - 0
+     - 84,250 cells, 17,680 of them hold cells
