@@ -37,6 +37,35 @@ name = ["scan_*", "test_mode"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# Clock-domain crossings, as the plan's resets and ingress FIFOs describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_fifo.rd_gray", "g_lane[*].u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, into two-flop synchronisers of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.stopped", "u_reset_ctrl.u_rd_rst.stage2"]
+reason = "reset hand-shake: the write side's stop and the read side's release, each a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_phy_n"]
+to = ["u_reset_ctrl.u_phy_req.stage1"]
+reason = "the asynchronous PHY reset pin into the core side's reset request synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_ctrl.u_core_req.stage1", "u_reset_ctrl.u_core_req_phy.stage1"]
+reason = "the asynchronous core reset pin into the reset request synchronisers of both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_fifo.g_entry[*].stored"]
+to = ["u_dispatch.stage_data", "u_dispatch.stage_last", "u_dispatch.stage_tag", "u_dispatch.stage_tone"]
+reason = "FIFO words, written a cycle before the write pointer moves and read only once the synchronised pointer shows them"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64_model.sv"]
