@@ -424,6 +424,8 @@ module csp_top_tb;
   // Stations and replies
   // A station-stream's channel on one lane: tone k of round r arrives as
   // amplitude * exp(j 2 pi (phase + r * phase_step + k * (slope + r * slope_step))).
+  // A lane spread turns lane i by a further r * spread * (i - 3.5), so that
+  // every lane pulls the summed correlation its own way.
   // The generator is a class because Verilator would otherwise inline a copy
   // of it at every call site, which made the build take ten minutes.
   typedef struct {
@@ -432,6 +434,7 @@ module csp_top_tb;
     real slope;
     real phase_step;
     real slope_step;
+    real spread;
     int  noise;
   } channel_t;
 
@@ -449,8 +452,13 @@ module csp_top_tb;
       channel.slope = (real'($urandom_range(200)) - 100.0) * 1.0e-6;
       channel.phase_step = phase_step;
       channel.slope_step = slope_step;
+      channel.spread = 0.0;
       channel.noise = noise;
       channels[tag] = channel;
+    endfunction
+
+    function void spread_lanes(input logic [15:0] tag, input real turns);
+      channels[tag].spread = turns;
     endfunction
 
     function logic [15:0] clamp16(input real value);
@@ -468,6 +476,7 @@ module csp_top_tb;
       if (!channels.exists(tag)) define(tag, 9000.0, 0.0, 0.0, 40);
       channel = channels[tag];
       turns = channel.phase + 0.137 * lane + round * channel.phase_step
+              + round * channel.spread * (lane - 3.5)
               + tone * (channel.slope + round * channel.slope_step);
       turns = turns - $floor(turns);
       noise_i = real'($urandom_range(2 * channel.noise)) - channel.noise;
@@ -510,6 +519,10 @@ module csp_top_tb;
                                          input real phase_step = 0.0, input real slope_step = 0.0,
                                          input int noise = 40);
     source.define(tag, amplitude, phase_step, slope_step, noise);
+  endfunction
+
+  function automatic void spread_station(input logic [15:0] tag, input real turns);
+    source.spread_lanes(tag, turns);
   endfunction
 
   function automatic tones_t full_tones();
@@ -591,9 +604,14 @@ module csp_top_tb;
   csp_egress_q_t free_before;
   free_read_t    free_reads[$];
 
+  // A response that runs across the end of a reply is taken as it comes and
+  // checked once the reply has closed on every lane.
+  bit            straddle = 1'b0;
+  csp_egress_q_t straddle_seen;
+
   function automatic void accept_request(input logic [15:0] tag);
     csp_egress_q_t beats;
-    beats = model.request(tag);
+    beats = straddle ? free_before : model.request(tag);
     if (verbose) $display("%t request %h: %0d beats expected", $realtime, tag, beats.size());
     foreach (beats[i]) egress_expected.push_back(beats[i]);
     response_active = 1'b1;
@@ -616,6 +634,7 @@ module csp_top_tb;
     close_may_end = 1'b0;
     lanes_may_miss = 1'b0;
     data_is_free = 1'b0;
+    straddle = 1'b0;
   endfunction
 
   function automatic string lane_groups(input logic [223:0] data);
@@ -669,6 +688,8 @@ module csp_top_tb;
       end
       `CHECK(we_egr_stale || !missed,
              ("egress beat %0d: a lane read zero but the beat is not stale", response_beats))
+    end else if (straddle) begin
+      straddle_seen.push_back('{data: we_egr_data, stale: we_egr_stale, last: we_egr_last});
     end else if (!data_is_free) begin
       `CHECK(we_egr_data == expected.data,
              ("egress beat %0d data mismatch\n  expected%s\n  got     %s",
@@ -679,7 +700,7 @@ module csp_top_tb;
           free_reads.push_back('{beat: response_beats, lane: lane,
                                  group: we_egr_data[28 * lane +: 28]});
     end
-    if (!missed)
+    if (!missed && !straddle)
       `CHECK(we_egr_stale == expected.stale,
              ("egress beat %0d: stale %b, expected %b", response_beats, we_egr_stale,
               expected.stale))
@@ -799,6 +820,35 @@ module csp_top_tb;
               beat, lane, free_reads[i].group))
     end
     free_reads.delete();
+  endtask
+
+  // A lane's beats turn current once its reply's last write-back is done, and
+  // stay current. A current beat must carry the words after the reply, and a
+  // stale one each word from before or after it.
+  task automatic check_straddle(input logic [15:0] tag);
+    csp_egress_q_t after;
+    bit            settled;
+    after = model.request(tag);
+    settled = 1'b0;
+    `CHECK(straddle_seen.size() == after.size(),
+           ("response across a reply: %0d beats, %0d expected", straddle_seen.size(), after.size()))
+    foreach (straddle_seen[beat]) begin
+      if (beat >= after.size() || beat >= free_before.size()) break;
+      if (!straddle_seen[beat].stale) begin
+        `CHECK(straddle_seen[beat].data == after[beat].data && !after[beat].stale,
+               ("egress beat %0d across a reply is current but not the word after it\n  expected%s\n  got     %s",
+                beat, lane_groups(after[beat].data), lane_groups(straddle_seen[beat].data)))
+        settled = 1'b1;
+      end else begin
+        `CHECK(!settled, ("egress beat %0d across a reply is stale after a current beat", beat))
+        for (int lane = 0; lane < LANES; lane++)
+          `CHECK(straddle_seen[beat].data[28 * lane +: 28] == after[beat].data[28 * lane +: 28] ||
+                 straddle_seen[beat].data[28 * lane +: 28] == free_before[beat].data[28 * lane +: 28],
+                 ("egress beat %0d lane %0d across a reply: %07h is neither the word before nor after it",
+                  beat, lane, straddle_seen[beat].data[28 * lane +: 28]))
+      end
+    end
+    straddle_seen.delete();
   endtask
 
   // Protocol monitors
@@ -954,6 +1004,13 @@ module csp_top_tb;
     `CHECK(model.packets_rejected == 7,
            ("bench scenario: the model rejected %0d packets, 7 expected", model.packets_rejected))
 
+    // last on the first argument of GAINS
+    push_word({PKT_GAINS, 8'd2, 16'd0}, 1'b0);
+    push_word(32'h0101_0101, 1'b1);
+    wait_lanes_idle();
+    `CHECK(model.packets_rejected == 8,
+           ("bench scenario: the model rejected %0d packets, 8 expected", model.packets_rejected))
+
     // a packet cut by a reply beat on lane 0
     push_word({PKT_OPEN, 8'd1, c}, 1'b0);
     push_reply(0, FILLER_TAG, 0, short_tones(16));
@@ -1093,6 +1150,22 @@ module csp_top_tb;
     push_reply_all(t, 0, short_tones(32), last_config_cycle + GAP_CYCLES);
     wait_lanes_idle();
     settle();
+    read_entry(t);
+
+    // in test mode the pins reset both sides directly: rst_phy_n keeps the
+    // table, rst_core_n empties it
+    test_mode = 1'b1;
+    reset_pulse(1'b0, 1'b1, RESET_MIN_CYCLES, 250);
+    wait_ready_after_reset();
+    test_mode = 1'b0;
+    read_entry(t);
+    test_mode = 1'b1;
+    reset_pulse(1'b1, 1'b0, RESET_MIN_CYCLES, 610);
+    wait_ready_after_reset();
+    test_mode = 1'b0;
+    read_entry(t);
+    open_tag(t);
+    round_all(t, 0, short_tones(32));
     read_entry(t);
   endtask
 
@@ -1433,6 +1506,7 @@ module csp_top_tb;
   task automatic test_egress_edges();
     logic [15:0] e = 16'h1201;
     logic [15:0] l = 16'h1202;
+    logic [15:0] w = 16'h1203;
     tones_t      tones;
     int          done_before;
 
@@ -1492,11 +1566,45 @@ module csp_top_tb;
     read_entry(e);
     round_all(l, 2, short_tones(64));
     read_entry(l);
+
+    // requests that run across the end of a reply: a word is stale until the
+    // reply's last write-back, and its data is then the new word. One lane's
+    // reply ends well after the others, so that its staleness alone decides
+    // the beats. Weak rounds keep the prediction still while the station
+    // turns, so that every word changes.
+    define_station(w, 9000.0, 0.05);
+    open_tag(w);
+    set_loop(1, 4, 12, 15, 65535);
+    round_all(w, 0, short_tones(64));
+    for (int round = 1; round <= 2 * LANES + 4; round++) begin
+      int late;
+      int offset;
+      late = round % LANES;
+      if (round > 2 * LANES) offset = 16 + 4 * (round - 2 * LANES);
+      else offset = (round / LANES + round) % 2 == 0 ? 9 : 12;
+      free_before = model.request(w);
+      for (int lane = 0; lane < LANES; lane++)
+        push_reply(lane, w, round, short_tones(64), 1'b1, lane == late ? phy_cycle + 40 : 0);
+      wait_accepted(late, 56);
+      wait_core(offset);
+      straddle = 1'b1;
+      request_tag_pending = w;
+      request_pending = 1'b1;
+      wait_responses();
+      wait_lanes_idle();
+      settle();
+      check_straddle(w);
+    end
+    set_loop(1, 4, 12, 15, 1);
+    read_entry(w);
   endtask
 
   // The first rounds of a rotating channel, and a weak round
   task automatic test_second_reply();
     logic [15:0] e = 16'h1301;
+    logic [15:0] upper = 16'h1302;
+    logic [15:0] lower = 16'h1303;
+    logic [15:0] aged = 16'h1304;
     tones_t      tones;
 
     tones = short_tones(128);
@@ -1525,6 +1633,38 @@ module csp_top_tb;
       expect_decision(e, DECIDE_UPDATE, "a strong round");
       read_entry(e);
     end
+
+    // replies in one band only leave the slope error at zero
+    define_station(upper, 9000.0, 0.04, 3.0e-6);
+    define_station(lower, 9000.0, -0.03, -2.0e-6);
+    open_tag(upper);
+    open_tag(lower);
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) tick();
+      wait_gap();
+      push_reply_all(upper, round, source.band(0, 96, 24));
+      push_reply_all(lower, round, source.band(96, 0, 24));
+      wait_lanes_idle();
+      settle();
+      read_entry(upper);
+      read_entry(lower);
+    end
+    expect_decision(upper, DECIDE_UPDATE, "a round in the upper band");
+    expect_decision(lower, DECIDE_UPDATE, "a round in the lower band");
+
+    // 256 rounds without a reply: the age stops at 255, so the entry is stale
+    // past a lifetime of 254 and its next update takes the gain for age 7
+    define_station(aged, 9000.0, 0.001);
+    open_tag(aged, 8'd254);
+    round_all(aged, 0, short_tones(64));
+    read_entry(aged);
+    wait_gap();
+    for (int round = 0; round < 256; round++)
+      push_word({PKT_TICK, 8'd0, 16'd0}, 1'b1, phy_cycle + 12 * (round + 1));
+    wait_lanes_idle();
+    read_entry(aged);
+    round_all(aged, 256, short_tones(64));
+    read_entry(aged);
   endtask
 
   // Skipped rounds of a rotating channel, and lanes in different rounds
@@ -1596,6 +1736,47 @@ module csp_top_tb;
     tick();
     round_all(e, 11, tones);
     read_entry(e);
+
+    // rounds that differ and have a cut lane, decided while the next replies
+    // of the other lanes close: those replies count towards the next round
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      longint start;
+      int     gap;
+      int     round;
+      int     first;
+      gap = 3 + 3 * attempt;
+      round = 12 + 2 * attempt;
+      tick();
+      wait_gap();
+      start = phy_cycle + 8;
+      push_reply(3, e, round, short_tones(512), 1'b1, start);
+      push_word({PKT_TICK, 8'd0, 16'd0}, 1'b1, start + 16);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == 3) continue;
+        if (lane == 4) begin
+          push_reply(lane, e, round + 1, tones, 1'b0, start + 84, 0, 64);
+          push_cutter(lane);
+          first = 65;
+        end else begin
+          push_reply(lane, e, round + 1, tones, 1'b1, start + 84);
+          first = tones.size();
+        end
+
+        // ends gap cycles after lane 3's reply
+        push_reply(lane, e, round + 1, short_tones(428 + gap - first));
+      end
+      wait_lanes_idle();
+      settle();
+      expect_decision(e, DECIDE_REFRESH, "lanes in different rounds with a cut lane");
+      push_reply(3, e, round + 1, tones);
+      wait_lanes_idle();
+      settle();
+      expect_decision(e, DECIDE_UPDATE, "a round whose replies waited for a decision");
+      read_entry(e);
+    end
+    tick();
+    round_all(e, 18, tones);
+    read_entry(e);
   endtask
 
   // Error injection through INJECT packets
@@ -1659,6 +1840,8 @@ module csp_top_tb;
     logic [15:0] b = 16'h1602;
     logic [15:0] c = 16'h1603;
     logic [15:0] d = 16'h1604;
+    logic [15:0] f = 16'h1605;
+    logic [15:0] g = 16'h1606;
     logic [7:0]  gains[8];
     tones_t      tones;
     tones_t      longest;
@@ -1747,6 +1930,30 @@ module csp_top_tb;
     wait_lanes_idle();
     settle();
     read_entry(d);
+
+    // a complete reply with a one-beat reply right behind it: the second
+    // report is queued while the first leaves, and the first keeps its sums
+    define_station(f, 9000.0, 0.02);
+    spread_station(f, 0.03);
+    open_tag(f);
+    open_tag(g);
+    round_all(f, 0, tones);
+    for (int round = 1; round < 3; round++) begin
+      tick();
+      wait_gap();
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_reply(lane, f, round, tones);
+        push_reply(lane, g, round, short_tones(1));
+      end
+      wait_lanes_idle();
+      settle();
+      expect_decision(f, DECIDE_UPDATE, "a round with a one-beat reply behind it");
+      read_entry(f);
+      read_entry(g);
+    end
+    tick();
+    round_all(f, 3, tones);
+    read_entry(f);
   endtask
 
   task automatic run_test(input string name);
