@@ -24,10 +24,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -fixed_vias {VIA67 VIA78 VIA89} -max_columns 1 -ongrid {M7}
+# The stacks' V6 and V7 cuts stand 80 nm apart: at pdngen's 66 nm the deck's 45 nm cut spacing
+# (V6.S.1-2-3) failed at every stack.
+add_pdn_connect -grid core -layers {M6 M9} -fixed_vias {VIA67 VIA78 VIA89} -max_columns 1 -ongrid {M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 # Their M6 straps are the supply pins; one-cut stacks reach them from the M9 straps above.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells csp_ant -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M9} -fixed_vias {VIA67 VIA78 VIA89} -max_columns 1 -ongrid {M7}
+add_pdn_connect -grid partitions -layers {M6 M9} -fixed_vias {VIA67 VIA78 VIA89} -max_columns 1 -ongrid {M7} -cut_pitch {0.08 0.08}
