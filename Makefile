@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tests/scan/scan.mk
+include scripts/sta.mk
 
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= /opt/eda/bin/python3
@@ -10,17 +11,17 @@ CHECKS_OUT   := $(BUILD)/signoff-ci
 
 .PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
 
-# CI: sign-off's lock, design, bench and mutant checks at both levels, then the partition's flow
+# CI: sign-off's lock, design, bench, coverage and mutant checks at both levels, then the partition's flow
 # through placement with its equivalence and floorplan checks, then the early constraint checks.
 ci: ci-function ci-flow ci-early
 
 ci-function: bench-ant bench-top xcheck
 
 bench-ant:
-	signoff run signoff/csp_ant.toml --only lock,design,bench,mutants --out $(CHECKS_OUT)/csp_ant -j $(SIGNOFF_JOBS)
+	signoff run signoff/csp_ant.toml --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/csp_ant -j $(SIGNOFF_JOBS)
 
 bench-top:
-	signoff run signoff/csp_top.toml --only lock,design,bench,mutants --out $(CHECKS_OUT)/csp_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/csp_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/csp_top -j $(SIGNOFF_JOBS)
 
 ci-flow:
 	$(MAKE) LEVEL=csp_ant place-ci
@@ -57,7 +58,7 @@ signoff-ant signoff-top: signoff-%:
 	    status=$$?; grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/csp_$*.log; tail -1 $(BUILD)/signoff/csp_$*.log; \
 	    [ $$status -eq 0 ] && tail -1 $(BUILD)/signoff/csp_$*.log | grep -q '^SIGNOFF PASS'
 
-own-checks: xcheck check-m7 scan-check
+own-checks: xcheck check-m7 scan-check flat-timing clock-slew sta-selftest
 	$(MAKE) -k LEVEL=csp_ant check-floorplan check-final trunk-share
 	$(MAKE) -k LEVEL=csp_top check-floorplan check-final trunk-share
 

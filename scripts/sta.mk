@@ -1,0 +1,63 @@
+# Our own timing checks on the sign-off outputs: flat timing across both levels, clock slew at every corner
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_OUT  ?= build/signoff
+STA_EXE      ?= sta
+STA_THREADS  ?= 4
+STA_OUT      := $(BUILD)/sta
+
+# The slow corner is timed for setup and hold, the fast one for hold (its setup is reported too).
+FLAT_RUNS    ?= func:SS func:FF shift:SS shift:FF
+SLEW_LEVELS  ?= csp_ant csp_top flat
+SLEW_CORNERS ?= SS TT FF
+
+STA_INPUTS = PLATFORM_DIR=$(PLATFORM_DIR) STA_THREADS=$(STA_THREADS) \
+    FLAT_TOP_OUT=$(SIGNOFF_OUT)/csp_top FLAT_PARTITION_OUT=$(SIGNOFF_OUT)/csp_ant \
+    SLEW_TOP_OUT=$(SIGNOFF_OUT)/csp_top SLEW_PARTITION_OUT=$(SIGNOFF_OUT)/csp_ant SLEW_PARTITION_VIEWS=$(BUILD)/csp_ant
+
+# $(call sta_session,SCRIPT,LOG): one session, whose last line is its verdict
+sta_session = $(STA_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; tail -1 $(2); exit $$status
+
+.PHONY: flat-timing clock-slew sta-selftest
+
+# Each mode and corner is one session. A failed session leaves no result, which fails the summary.
+flat-timing:
+	@mkdir -p $(STA_OUT) && rm -f $(STA_OUT)/flat_*
+	@for run in $(FLAT_RUNS); do \
+	    mode=$${run%%:*}; corner=$${run##*:}; \
+	    ( $(STA_INPUTS) FLAT_REPORTS=$(STA_OUT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(call sta_session,scripts/flat_timing.tcl,$(STA_OUT)/flat_$${mode}_$${corner}.log) ) || true; \
+	done
+	@$(STA_INPUTS) FLAT_REPORTS=$(STA_OUT) FLAT_RUNS="$(FLAT_RUNS)" \
+	    $(call sta_session,scripts/flat_timing.tcl,$(STA_OUT)/flat_timing.log)
+
+clock-slew:
+	@mkdir -p $(STA_OUT) && rm -f $(STA_OUT)/slew_*
+	@for level in $(SLEW_LEVELS); do for corner in $(SLEW_CORNERS); do \
+	    ( $(STA_INPUTS) SLEW_REPORTS=$(STA_OUT) SLEW_LEVEL=$$level SLEW_CORNER=$$corner \
+	      $(call sta_session,scripts/clock_slew.tcl,$(STA_OUT)/slew_$${level}_$${corner}.log) ) || true; \
+	done; done
+	@$(STA_INPUTS) SLEW_REPORTS=$(STA_OUT) SLEW_RUNS="$(foreach level,$(SLEW_LEVELS),$(addprefix $(level):,$(SLEW_CORNERS)))" \
+	    $(call sta_session,scripts/clock_slew.tcl,$(STA_OUT)/clock_slew.log)
+
+# Planted cases, each of which must fail: a clock tightened by uncertainty in the flat run, and a
+# partition netlist whose leaf clock buffer of 36 registers is a BUFx2.
+SELFTEST_OUT  := $(STA_OUT)/selftest
+SLEW_CASE_OUT := $(SELFTEST_OUT)/csp_ant
+sta-selftest:
+	@rm -rf $(SELFTEST_OUT) && mkdir -p $(SLEW_CASE_OUT)/layout $(SLEW_CASE_OUT)/parasitics
+	@! ( $(STA_INPUTS) FLAT_REPORTS=$(SELFTEST_OUT) FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_SDC="constraints/csp_top.sdc tests/cases/flat_tight_clock.sdc" \
+	    $(call sta_session,scripts/flat_timing.tcl,$(SELFTEST_OUT)/flat_func_SS.log) )
+	@tail -1 $(SELFTEST_OUT)/flat_func_SS.rpt | grep -q '^flat timing func SS FAIL:.*setup -[0-9]' \
+	    || { echo "sta-selftest: the tightened clock did not fail the flat timing on setup"; exit 1; }
+	@sed -f tests/cases/slew_weak_clock_buffer.sed $(SIGNOFF_OUT)/csp_ant/layout/final.v > $(SLEW_CASE_OUT)/layout/final.v
+	@! cmp -s $(SLEW_CASE_OUT)/layout/final.v $(SIGNOFF_OUT)/csp_ant/layout/final.v \
+	    || { echo "sta-selftest: the planted clock buffer is not in the partition's netlist"; exit 1; }
+	@ln -s $(abspath $(SIGNOFF_OUT)/csp_ant/parasitics/FF.spef) $(SLEW_CASE_OUT)/parasitics/FF.spef
+	@! ( $(STA_INPUTS) SLEW_REPORTS=$(SELFTEST_OUT) SLEW_PARTITION_OUT=$(SLEW_CASE_OUT) SLEW_LEVEL=csp_ant SLEW_CORNER=FF \
+	    $(call sta_session,scripts/clock_slew.tcl,$(SELFTEST_OUT)/slew_csp_ant_FF.log) )
+	@tail -1 $(SELFTEST_OUT)/slew_csp_ant_FF.rpt | grep -q '^clock slew csp_ant FF FAIL: [0-9]* pins over 60 ps' \
+	    || { echo "sta-selftest: the weak clock buffer did not fail the clock slew"; exit 1; }
+	@echo "sta-selftest: both planted cases fail as they should"
