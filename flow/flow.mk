@@ -200,7 +200,7 @@ flow-selftest: $(RESULTS)/3_place.odb flow/tests/break_placed.tcl flow/tests/bro
 	$(call pnr_run,flow/tests/break_placed.tcl,$(SELFTEST)/break.log) || { tail -20 $(SELFTEST)/break.log; exit 1; }
 	! CHECK_SCOPE=placed CHECK_DEF=$(SELFTEST)/broken.def CHECK_REPORT=$(SELFTEST)/check_placed.rpt \
 	    $(call pnr_run,flow/check_floorplan.tcl,$(SELFTEST)/check_placed.log)
-	@for item in macros keep-outs pins supply chains; do \
+	@for item in macros keep-outs pins supply chains aspect vt-mix; do \
 	    grep -q "^FAIL $$item " $(SELFTEST)/check_placed.rpt || { echo "selftest: $$item fault not caught"; exit 1; }; done
 	! $(call pnr_run,flow/tests/timing_broken.tcl,$(SELFTEST)/timing.log)
 	@grep -qE '$(PNR_LOG_FAIL)' $(SELFTEST)/timing.log || { echo "selftest: unmatched constraint not caught"; exit 1; }

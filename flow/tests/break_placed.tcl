@@ -51,4 +51,19 @@ foreach inst [$block getInsts] {
     break
 }
 
+# Aspect: the die stretched to half again its width
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + 3 * [$die dx] / 2}] [$die yMax]]
+
+# Vt mix: every other cell swapped for its SLVT twin
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE" || ![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} continue
+    if {[incr swapped] % 2} continue
+    set master [$db findMaster $twin]
+    if {$master ne "NULL"} { $inst swapMaster $master }
+}
+
 write_def [file join $results_dir selftest broken.def]
