@@ -72,8 +72,9 @@ open.
      - Bumps are fed over their 16 um footprints, the split is 0.3% in the
        partition and 1.7% at the top, and the M8 and M9 straps are sized
        from the top share.
-     - sign-off ``ir``: the partition passes at 0.155% (r05); the top with the
-       bump feed points is open, not run yet
+     - sign-off ``ir``: the partition passes at 0.158% (r10), and the top with
+       the bump feed points at 0.31% (VDD) and 0.50% (VSS) of its 1.7% share
+       (r10, layout of commit a140c8d)
    * - DR7
      - On a fresh round every partition's sums are zero, and a vectoring
        CORDIC on (0, 0) returns about 1.74 rad, which the loop would take as
@@ -142,8 +143,8 @@ open.
      - Both the assertion and the release of each reset pin are synchronised
        in each domain, and the hand-shake above orders the two sides.
      - top bench, ``test=reset_traffic`` for the order of the two sides;
-       the synchronised assertion itself only by the sign-off ``crossings``
-       check on the final netlist (open: not run yet)
+       the synchronised assertion itself by the sign-off ``crossings``
+       check on the top's final netlist, which passes (r10)
    * - R4
      - A ``rst_phy_n`` pulse in mid-reply removed beats, yet the reply
        closed as complete with every later group shifted.

@@ -10,20 +10,27 @@ in *Channel sounding processor: design plan*.
 Hand-off views
 --------------
 
+``make LEVEL=csp_top handoff`` (and ``LEVEL=csp_ant`` for the partition)
+builds the views from a clean checkout into ``build/handoff/<level>/``. None
+are committed.
+
 =====================  ========================================================
-view                   where it comes from
+view                   file
 =====================  ========================================================
-GDS                    ``build/csp_top/6_final.gds``, with the partition's GDS merged
-LEF abstract           ``build/csp_top/csp_top.lef``
-Liberty, SS, TT, FF    ``build/csp_top/csp_top_{SS,TT,FF}.lib``, one corner a session
-netlist                ``build/csp_top/6_final.v``
-SPEF                   ``build/csp_top/6_final_{SS,FF}.spef``
-SDC                    ``constraints/csp_top.sdc`` with ``constraints/grade.tcl``
-pin orders             ``flow/csp_top.west.pins``, ``flow/csp_top.east.pins``
+GDS                    ``csp_top.gds``, with the partition's GDS merged
+LEF abstract           ``csp_top.lef``, every routing layer up to M7 blocked
+Liberty, SS, TT, FF    ``csp_top_{SS,TT,FF}.lib``, one corner a session, from the
+                       SDC without its driving cell
+netlist                ``csp_top.v``, without fill and tap cells
+SPEF                   ``csp_top.spef``, from the kit's one set of RC rules
+SDC                    ``csp_top_func.sdc`` and ``csp_top_shift.sdc``, written
+                       by the timer with every clock arrival resolved to numbers
+pin orders             ``csp_top.west.pins``, ``csp_top.east.pins``
 =====================  ========================================================
 
-The views are built by ``make`` from a clean checkout; none are committed.
-Until the design is signed off (see the README), they come from the best
+The source constraints are ``constraints/csp_top.sdc`` with
+``constraints/grade.tcl``, which read the mode from ``SIGNOFF_MODE``. Until
+the design is signed off (see the README), the views come from the best
 routed database and carry its open items.
 
 Clocks and resets

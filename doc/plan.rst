@@ -41,12 +41,12 @@ A slot number is 4 bits wide at every boundary. The first synthesis decides
 Clocks, modes and corners
 -------------------------
 
-============  ===================  ================  ===============================
-clock         period               setup / hold unc.  domain
-============  ===================  ================  ===============================
-``clk_core``  1.176 ns (850 MHz)   35 / 10 ps        everything but the ingress write side
-``clk_phy``   1.5625 ns (640 MHz)  45 / 10 ps        ingress write side only
-============  ===================  ================  ===============================
+============  ===================  ==================  ===============================
+clock         period               setup / hold unc.   domain
+============  ===================  ==================  ===============================
+``clk_core``  1.176 ns (850 MHz)   35 / 10 ps          everything but the ingress write side
+``clk_phy``   1.5625 ns (640 MHz)  45 / 10 ps          ingress write side only
+============  ===================  ==================  ===============================
 
 The two clocks are asynchronous. In mode ``func`` both run at speed with
 ``scan_en`` and ``test_mode`` low. In mode ``shift`` both run at 10 ns with
@@ -595,6 +595,31 @@ the SoC's MAC-to-PHY buses. M8 and M9 carry only power.
 Clock trunks run on M5 and M6 in the partition and on M6 and M7 at the top,
 at least 90% of their length. The top's tree takes each partition clock pin
 as a sink with the partition's insertion delay.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL of both levels is frozen as of commit 48ca288, the last one that
+changed it. From there on an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message, and CI measures
+coverage with every landing (lines and branches, at least 90% at each level).
+At freeze the benches cover 100% of the partition's lines and branches and
+99.7% of the lines and 99.5% of the branches of the whole design. The outlines below come from the frozen
+floorplan scripts (the die and core areas of ``flow/csp_ant.vars.tcl`` and
+``flow/csp_top.vars.tcl``) and were measured by sign-off on the layouts of run
+r10. They can now be locked.
+
+=========  =====================  ============  ======================  ============
+level      die (um)               die area      core (um)               core area
+=========  =====================  ============  ======================  ============
+csp_ant    165.024 x 140.4        23,169 um2    162.864 x 138.24        22,514 um2
+csp_top    741.312 x 371.52       275,412 um2   739.152 x 369.36        273,013 um2
+=========  =====================  ============  ======================  ============
+
+The core is inset by 1.08 um on every side at both levels. The top's die
+holds the eight partitions at a column step of 176.256 um, with 11.23 um
+channels between them and an 86.4 um spine between the rows, and its aspect
+is 1.995.
 
 Power
 -----

@@ -109,3 +109,23 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0
      - 84,250 cells, 17,680 of them hold cells
+   * - `r10 <r10_make_signoff.rst>`_
+     - 681b8af, 4d1fa4c
+     - both
+     - clean rebuild to GDS; partition SIGNOFF PASS; top FAIL on crossings and drc, both mended (d0e22ce, a140c8d)
+     - +44.7 (ant), +56.6 (top), sign-off
+     - 0
+     - +8.6 (ant), +7.1 (top), sign-off, FF
+     - 0
+     - 0 (ant); 4,210 V6 markers (top), 0 after a140c8d
+     - 23,169 (ant), 275,412 (top) die
+   * - `r11 <r11_own_checks.rst>`_
+     - 7324364, 35240f3
+     - both
+     - own checks: scan shift, flat timing, clock slew, M7 tracks, trunks, Vt mix, floorplan
+     - +44.7 (flat)
+     - 0
+     - +7.1 (flat, FF)
+     - n/a
+     - n/a
+     - n/a

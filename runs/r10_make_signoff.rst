@@ -1,0 +1,93 @@
+r10: both levels rebuilt from a clean clone and signed off in turn
+==================================================================
+
+A fresh clone of commit 681b8af rebuilt both levels from their sources with
+``make layouts`` (synthesis to GDS, 8 minutes for both), and ``make
+signoff-ant`` and ``make signoff-top`` then ran the sign-off command on each
+level, the top at commit 4d1fa4c, whose changes since 681b8af are records
+only. These are the steps of ``make signoff`` before its own checks, which
+were added and run on the same outputs afterwards (below). The partition came
+out byte for byte as before (r08); the top took the current decoder and the
+delay cells of r09.
+
+Partition
+---------
+
+::
+
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS csp_ant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ==========================  ===================
+figure                      limit                       measured
+==========================  ==========================  ===================
+setup slack, func, SS       >= 0                        +44.7 ps
+hold slack, func, FF        >= 0                        +8.6 ps
+clock slew at TT            <= 60 ps                    34.4 ps
+port register skew          <= 58.8 ps (5%)             19.5 ps
+static IR drop              <= 0.3%                     0.158%
+power (workload)                                        68.8 mW, 65.0 in banks
+lines, branches covered     >= 90%                      100%, 100%
+mutants caught              26 of 30, 14 of 20          29 of 30, 20 of 20
+cells at synthesis          52,000 planned              20,837
+==========================  ==========================  ===================
+
+Top
+---
+
+The top's whole run took the current decoder (``rtl`` and ``gatesim`` now
+pass) and failed two checks::
+
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 3973 crossings with no [[crossing]] entry: g_lane[0].u_fifo.g_entry[7].stored[41]
+            (clk_phy) to u_dispatch.stage_tone[9] (clk_core), g_lane[7].u_fifo.rd_gray[3] (clk_core) to ...
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/V6.S.1-2-3: 4210 of 'Min. spacing between V6 : 45nm' at (174.03, 178.65) in csp_top ...
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+TOP_TAIL
+
+===========================  ====================  ========================================
+figure                       limit                 measured
+===========================  ====================  ========================================
+setup slack, func, SS        >= 0                  +56.6 ps (shift +74.9)
+hold slack, func, FF         >= 0                  +7.1 ps
+cells at synthesis           48,000                44,706
+lines, branches (all RTL)    >= 90%                99.7%, 99.5%
+mutants caught               26 of 30, 14 of 20    29 of 30, 19 of 20 (bench of 3c34861)
+===========================  ====================  ========================================
+
+The crossings check had nothing to judge against: the configuration listed
+no crossing. The draft that the check wrote names the schemes of the plan, so
+the entries follow it with their reasons (commit d0e22ce): the Gray pointers
+and the reset hand-shake's two levels into synchronisers, both reset pins
+into their request synchronisers, and the FIFO words as qualified by the
+synchronised write pointer. A run of ``--only crossings`` on the same layout
+then gave ``PASS crossings 7 of 7 items passed``.
+
+The DRC markers sat in every via stack of the grid between M6 and M8. pdngen
+had put four V6 cuts 66 nm apart on each one-track M7 landing, 34 nm of
+space where the deck wants 45. With ``-cut_pitch {0.08 0.08}`` on both stack
+connections each landing holds three cuts 80 nm apart (commit a140c8d). The
+top was routed again from its grid stage in 7 minutes: 0 DRC markers in the
+router, setup +89.1 ps at SS and hold +5.4 ps at FF in the flow. On that
+layout, ``--only drc,grid,ir`` gave::
+
+DRC_RUN
+
+The bench of commit 3c34861, which reaches more branches and kills three more
+mutants, ran on this layout's netlists with ``--only
+lock,design,bench,coverage,mutants,gatesim,crossings``: all seven checks pass,
+with gatesim 24 of 24.
+
+Not run on the rebuilt top: the other checks of a whole run, which is the
+next one to make at this commit.
+
