@@ -72,9 +72,10 @@ open.
      - Bumps are fed over their 16 um footprints, the split is 0.3% in the
        partition and 1.7% at the top, and the M8 and M9 straps are sized
        from the top share.
-     - sign-off ``ir``: the partition passes at 0.158% (r10), and the top with
-       the bump feed points at 0.31% (VDD) and 0.50% (VSS) of its 1.7% share
-       (r10, layout of commit a140c8d)
+     - sign-off ``ir``: the partition passes at 0.158% (r10). The top with the
+       bump feed points fails at 7.05% (VDD) and 7.23% (VSS) with the
+       partitions' load (r10), and is open; without that load its own cells
+       drop 0.31% and 0.50%
    * - DR7
      - On a fresh round every partition's sums are zero, and a vectoring
        CORDIC on (0, 0) returns about 1.74 rad, which the loop would take as

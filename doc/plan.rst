@@ -606,8 +606,8 @@ coverage with every landing (lines and branches, at least 90% at each level).
 At freeze the benches cover 100% of the partition's lines and branches and
 99.7% of the lines and 99.5% of the branches of the whole design. The outlines below come from the frozen
 floorplan scripts (the die and core areas of ``flow/csp_ant.vars.tcl`` and
-``flow/csp_top.vars.tcl``) and were measured by sign-off on the layouts of run
-r10. They can now be locked.
+``flow/csp_top.vars.tcl``), and the floorplan check read them back from the
+routed layouts (runs r10 and r11). They can now be locked.
 
 =========  =====================  ============  ======================  ============
 level      die (um)               die area      core (um)               core area

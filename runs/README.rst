@@ -112,7 +112,7 @@ clock tree. The record of each run is in the file named in the first column.
    * - `r10 <r10_make_signoff.rst>`_
      - 681b8af, 4d1fa4c
      - both
-     - clean rebuild to GDS; partition SIGNOFF PASS; top FAIL on crossings and drc, both mended (d0e22ce, a140c8d)
+     - clean rebuild to GDS; partition SIGNOFF PASS; top FAIL on crossings and drc, both mended (d0e22ce, a140c8d), and on ir (7.2%), open
      - +44.7 (ant), +56.6 (top), sign-off
      - 0
      - +8.6 (ant), +7.1 (top), sign-off, FF

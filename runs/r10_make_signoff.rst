@@ -6,7 +6,7 @@ A fresh clone of commit 681b8af rebuilt both levels from their sources with
 signoff-ant`` and ``make signoff-top`` then ran the sign-off command on each
 level, the top at commit 4d1fa4c, whose changes since 681b8af are records
 only. These are the steps of ``make signoff`` before its own checks, which
-were added and run on the same outputs afterwards (below). The partition came
+were added and run on the same outputs afterwards (r11). The partition came
 out byte for byte as before (r08); the top took the current decoder and the
 delay cells of r09.
 
@@ -53,7 +53,13 @@ pass) and failed two checks::
             fail rule/V6.S.1-2-3: 4210 of 'Min. spacing between V6 : 45nm' at (174.03, 178.65) in csp_top ...
     PASS  clocks       16 of 16 items passed
     PASS  sdc          23 of 23 items passed
-TOP_TAIL
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 7.0457 % (at most 1.7), 49.3 mV at u_ant3 (635.04, 299.352)
+            fail drop/VSS: 7.2324 % (at most 1.7), 50.6 mV at u_ant3 (635.04, 298.968)
+
+The run had taken 4 hours 5 minutes when these records were written, and its
+routing, exceptions, levels, goals and record checks had not finished; they
+are not counted here.
 
 ===========================  ====================  ========================================
 figure                       limit                 measured
@@ -81,13 +87,29 @@ top was routed again from its grid stage in 7 minutes: 0 DRC markers in the
 router, setup +89.1 ps at SS and hold +5.4 ps at FF in the flow. On that
 layout, ``--only drc,grid,ir`` gave::
 
-DRC_RUN
+    PASS  grid         7 of 7 items passed
+
+and its DRC had read 242 of its 570 windows, with no V6.S.1-2-3 marker among
+them (the same windows of r10 held them throughout). That run had not
+finished either, so the top's DRC on the new layout is not yet a result. Its
+``ir`` item passed only because the partitions' power was missing from that
+folder, so it is not counted.
 
 The bench of commit 3c34861, which reaches more branches and kills three more
 mutants, ran on this layout's netlists with ``--only
 lock,design,bench,coverage,mutants,gatesim,crossings``: all seven checks pass,
 with gatesim 24 of 24.
 
+The IR drop is open. The solver reports each partition's load at one node at
+the partition's centre, 49.3 mV down at u_ant3, and the top's own cells reach
+2.3% at the north edge of the spine. Without the partitions' load, the same
+top cells drop 0.31% (VDD) and 0.50% (VSS), so nearly all of the drop is the
+partitions' current of about 100 mA each on its way from the bumps to their
+M6 pins. The grid above the partitions (M8 and M9 straps, one-track via
+stacks down to M6) was sized from the top's own power alone, and is to be
+sized again for the whole load. Whether a point load at the centre is the
+solver's model of a hard block, and so pessimistic, is to be found out first.
+
 Not run on the rebuilt top: the other checks of a whole run, which is the
-next one to make at this commit.
+next one to make.
 
