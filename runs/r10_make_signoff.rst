@@ -57,16 +57,27 @@ pass) and failed two checks::
             fail drop/VDD: 7.0457 % (at most 1.7), 49.3 mV at u_ant3 (635.04, 299.352)
             fail drop/VSS: 7.2324 % (at most 1.7), 50.6 mV at u_ant3 (635.04, 298.968)
 
-The run had taken 4 hours 5 minutes when these records were written, and its
-routing, exceptions, levels, goals and record checks had not finished; they
-are not counted here.
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for csp_top: run once with --record, and commit it
+    SIGNOFF FAIL csp_top (not signed off): 26 passed; failed: crossings, ir, drc, record
+
+The run took 4 hours 12 minutes, most of it in the timing audits of each mode
+at SS (45 minutes each) and in the windowed DRC. The record check fails only
+because no top figures were ever recorded, and the next whole run writes them.
 
 ===========================  ====================  ========================================
 figure                       limit                 measured
 ===========================  ====================  ========================================
 setup slack, func, SS        >= 0                  +56.6 ps (shift +74.9)
 hold slack, func, FF         >= 0                  +7.1 ps
-cells at synthesis           48,000                44,706
+clock slew at TT             <= 60 ps              33.5 ps
+port register skew           <= 58.8 ps (5%)       15.8 ps
+static IR drop               <= 1.7%               7.23% (VSS), 7.05% (VDD)
+power (workload)                                   565.4 mW, partitions included
+cells, all levels                                  211,343
+cells at synthesis           48,000                44,698
 lines, branches (all RTL)    >= 90%                99.7%, 99.5%
 mutants caught               26 of 30, 14 of 20    29 of 30, 19 of 20 (bench of 3c34861)
 ===========================  ====================  ========================================

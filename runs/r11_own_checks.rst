@@ -43,7 +43,8 @@ shift, SS   +74.9 ps      +74.9        +8,868.7     +18.5 ps      +18.5        +
 shift, FF   +650.6 ps     +650.6       +9,345.4     +7.1 ps       +7.1         +8.6
 ==========  ============  ===========  ===========  ============  ===========  ===========
 
-Inside the partitions flat timing equals the partition's own sign-off at SS
+The summary step compares each figure with the level's own sign-off run and
+ends in ``flat timing PASS``. Inside the partitions flat timing equals the partition's own sign-off at SS
 setup (+44.7 ps) and FF hold (+8.6 ps), and the top's own endpoints equal the
 top's sign-off figures (+56.6 and +7.1 ps). The worst paths::
 
