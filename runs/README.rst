@@ -149,3 +149,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0 (ant, top in 570 windows)
      - 23,169 (ant), 275,412 (top) die
+   * - `r14 <r14_top_whole_run.rst>`_
+     - 3853b57
+     - both
+     - make signoff from a clean clone: partition SIGNOFF PASS; top's whole run to its end, 29 checks passing, SIGNOFF FAIL on the stale pending row of record alone (removed)
+     - +44.7 (ant), +64.4 (top), sign-off
+     - 0
+     - +8.6 (ant), +8.3 (top), sign-off, FF
+     - 0
+     - 0 (ant, top)
+     - 23,169 (ant), 275,412 (top) die
