@@ -80,8 +80,8 @@ open.
        over the partitions, M9 at half the pitch and the abstract's pins in
        5 um pieces (8c7b104), the solvers outside a whole run read 0.44% and
        0.49% (sign-off's) and 1.45% and 1.27% (the router's), r12, and the
-       whole run of 8c7b104 passes its ``ir`` figures at 0.44% and 0.49%
-       (r13; that run was stopped before its end)
+       whole runs of this layout pass ``ir`` at 0.44% and 0.49% (r13,
+       r14)
    * - DR7
      - On a fresh round every partition's sums are zero, and a vectoring
        CORDIC on (0, 0) returns about 1.74 rad, which the loop would take as
