@@ -47,3 +47,8 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_reply_cycles"
 max = 4100
+
+# Outline fixed at RTL freeze: 165.024 x 140.4 um, 53% starting utilisation with twelve banks.
+[[goal]]
+figure = "die_area_um2"
+max = 23170

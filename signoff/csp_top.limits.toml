@@ -78,3 +78,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_ingress_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 741.312 x 371.52 um, eight partitions in two rows around the spine.
+[[goal]]
+figure = "die_area_um2"
+max = 275413
