@@ -9,6 +9,18 @@ EQCHECK := eqcheck
 
 THREADS ?= 8
 
+# Every tool that the checks call, and the kit
+CHECK_TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(EQCHECK) verilator yosys openroad klayout python3
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(CHECK_TOOLS); do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed"; missing=1; }; \
+	done; \
+	[ -d "$(PLATFORM_DIR)" ] || { echo "tools: no ASAP7 platform at $(PLATFORM_DIR)"; missing=1; }; \
+	[ $$missing -eq 0 ] && echo "tools: $(CHECK_TOOLS) and the ASAP7 platform are installed"; \
+	exit $$missing
+
 # Synthesis: $(call synth_run,TOP,FILELIST,OUTDIR)
 synth_run = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 
