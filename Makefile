@@ -11,9 +11,9 @@ CHECKS_OUT   := $(BUILD)/signoff-ci
 
 .PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
 
-# CI: sign-off's lock, design, bench, coverage and mutant checks at both levels, then the partition's flow
+# CI: the tools' presence, sign-off's lock, design, bench, coverage and mutant checks at both levels, then the partition's flow
 # through placement with its equivalence and floorplan checks, then the early constraint checks.
-ci: ci-function ci-flow ci-early
+ci: tools-check ci-function ci-flow ci-early
 
 ci-function: bench-ant bench-top xcheck
 
