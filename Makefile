@@ -12,7 +12,8 @@ CHECKS_OUT   := $(BUILD)/signoff-ci
 .PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
 
 # CI: the tools' presence, sign-off's lock, design, bench, coverage and mutant checks at both levels, then the partition's flow
-# through placement with its equivalence and floorplan checks, then the early constraint checks.
+# through placement with its equivalence and floorplan checks and their planted faults, then the early
+# constraint checks.
 ci: tools-check ci-function ci-flow ci-early
 
 ci-function: bench-ant bench-top xcheck
@@ -24,7 +25,7 @@ bench-top:
 	signoff run signoff/csp_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/csp_top -j $(SIGNOFF_JOBS)
 
 ci-flow:
-	$(MAKE) LEVEL=csp_ant place-ci
+	$(MAKE) LEVEL=csp_ant place-ci flow-selftest
 	$(MAKE) LEVEL=csp_ant equiv
 
 ci-early: early-ant early-top

@@ -194,9 +194,13 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).odb
 
 # The flow's own checks, each seen to fail on a planted fault
 SELFTEST := $(RESULTS)/selftest
-flow-selftest: $(RESULTS)/3_place.odb flow/tests/break_placed.tcl flow/tests/broken.sdc flow/tests/timing_broken.tcl \
-    flow/trunk_share.py flow/tests/trunk_low.def
+flow-selftest: $(RESULTS)/3_place.odb flow/tests/break_placed.tcl flow/tests/break_outline.tcl flow/tests/broken.sdc \
+    flow/tests/timing_broken.tcl flow/trunk_share.py flow/tests/trunk_low.def
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	$(call pnr_run,flow/tests/break_outline.tcl,$(SELFTEST)/outline.log) || { tail -20 $(SELFTEST)/outline.log; exit 1; }
+	! CHECK_SCOPE=scan CHECK_DEF=$(SELFTEST)/outline.def CHECK_REPORT=$(SELFTEST)/check_scan.rpt \
+	    $(call pnr_run,flow/check_floorplan.tcl,$(SELFTEST)/check_scan.log)
+	@grep -q "^FAIL utilization " $(SELFTEST)/check_scan.rpt || { echo "selftest: utilization fault not caught"; exit 1; }
 	$(call pnr_run,flow/tests/break_placed.tcl,$(SELFTEST)/break.log) || { tail -20 $(SELFTEST)/break.log; exit 1; }
 	! CHECK_SCOPE=placed CHECK_DEF=$(SELFTEST)/broken.def CHECK_REPORT=$(SELFTEST)/check_placed.rpt \
 	    $(call pnr_run,flow/check_floorplan.tcl,$(SELFTEST)/check_placed.log)
@@ -207,6 +211,6 @@ flow-selftest: $(RESULTS)/3_place.odb flow/tests/break_placed.tcl flow/tests/bro
 	@grep -q 'unconstrained' $(SELFTEST)/timing.log || { echo "selftest: unconstrained endpoint not caught"; exit 1; }
 	! python3 flow/trunk_share.py flow/tests/trunk_low.def > $(SELFTEST)/trunk.log
 	@grep -q '^trunk share FAIL' $(SELFTEST)/trunk.log || { echo "selftest: low trunk share not caught"; exit 1; }
-	@grep '^FAIL' $(SELFTEST)/check_placed.rpt
+	@grep '^FAIL' $(SELFTEST)/check_scan.rpt $(SELFTEST)/check_placed.rpt
 	@cat $(SELFTEST)/trunk.log
 	@echo "selftest: every planted fault was caught"
