@@ -9,3 +9,9 @@ proc cts_options {} {
 proc even_clock_tree {} {
     repair_clock_tree -max_slew $::CTS_MAX_SLEW
 }
+
+# The post-route repair changes only what misses: registers that meet the hold margin get no
+# padding, and no cell moves for shorter wires, so the routed wires around them stay.
+proc eco_repair_options {} {
+    list -skip_cell_moves -hold_missed_only
+}
