@@ -10,6 +10,7 @@ source [file join $flow_dir $level.vars.tcl]
 # redefines them.
 proc cts_options {} { return {} }
 proc even_clock_tree {} {}
+proc eco_repair_options {} { return {} }
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 
 # Cell libraries of a corner, in the versions that sign-off reads (the oldest where the kit has two)

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_2_route
+load_stage 5_3_eco
 set_dont_use {}
 
 # Fill

@@ -49,7 +49,7 @@ $(STAMPS)/%.sha256: % FORCE_STAMP
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power scan place cts grt route final netlist abstract views handoff check-floorplan check-final place-ci equiv flow-selftest trunk-share
+.PHONY: synth floorplan power scan place cts grt route eco final netlist abstract views handoff check-floorplan check-final place-ci equiv flow-selftest trunk-share
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
@@ -59,6 +59,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 netlist: $(RESULTS)/6_final.v
 abstract: $(RESULTS)/$(LEVEL).lef
@@ -108,8 +109,14 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamped,flow/detail_rout
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/5_2_route.log
 	@grep -E '^(tns|worst slack|corner|drc)' $(LOGS)/5_2_route.log
 
+# Post-route ECO: repair on the extracted parasitics, the changes routed incrementally
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(call stamped,flow/eco.tcl flow/timing.tcl $(FLOW_COMMON))
+	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/eco.tcl,$(LOGS)/5_3_eco.log) || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/5_3_eco.log
+	@grep -E '^(eco:|drc)' $(LOGS)/5_3_eco.log | grep -v -E '^eco: (added|resized) '
+
 # Fill, final database and DEF, GDS merged from the kit's cells
-$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb $(call stamped,flow/final.tcl $(FLOW_COMMON))
+$(RESULTS)/6_final.odb: $(RESULTS)/5_3_eco.odb $(call stamped,flow/final.tcl $(FLOW_COMMON))
 	$(call pnr_run,flow/final.tcl,$(LOGS)/6_final.log) || { tail -20 $(LOGS)/6_final.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/6_final.log
 
