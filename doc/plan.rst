@@ -66,13 +66,22 @@ bank early derate           0.90         0.90         0.90
 net derates                 1.05 / 0.95  1.05 / 0.95  1.05 / 0.95
 max transition, data        100 ps       100 ps       100 ps
 max transition, clock       60 ps        60 ps        60 ps
+hold capture clock          aged         fresh        fresh
 ==========================  ===========  ===========  ===========
 
 The SS late factor is 1.05 for on-chip variation times 1.06 for end of life.
 The banks have only a typical view, so they carry 10% on each side, with the
-end-of-life factor on top at SS (1.10 x 1.06 = 1.166). One session times both
-setup and hold at SS, so hold there also sees the aged capture clock; that is
-a few picoseconds pessimistic and we accept it.
+end-of-life factor on top at SS (1.10 x 1.06 = 1.166).
+
+The specification checks hold fresh at SS, but we check it aged there. One
+timing session covers setup and hold of a mode and corner, and a late derate
+on the clock cannot tell the launch clock of a setup check from the capture
+clock of a hold check. Taking the end-of-life factor off the clock would
+loosen setup, so the capture clock of SS hold checks keeps it. That makes SS
+hold stricter than asked, by 6% of the capture clock's latency below the
+common point (a few picoseconds between neighbouring registers, and about
+20 ps on a path from an input port, whose whole capture latency counts). The
+FF corner, where hold is tightest, carries no end-of-life factor.
 
 Resets
 ------
