@@ -9,12 +9,18 @@ SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= /opt/eda/bin/python3
 CHECKS_OUT   := $(BUILD)/signoff-ci
 
-.PHONY: ci ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
+.PHONY: ci ci-layout ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
 
-# CI: the tools' presence, sign-off's lock, design, bench, coverage and mutant checks at both levels, then the partition's flow
-# through placement with its equivalence and floorplan checks and their planted faults, then the early
-# constraint checks.
-ci: tools-check ci-function ci-flow ci-early
+# CI: the tools' presence, then side by side sign-off's lock, design, bench, coverage and mutant checks
+# at both levels, the four-state reset check, and the layout checks: the partition's flow through
+# placement with its equivalence and floorplan checks and their planted faults, then the early
+# constraint checks. The layout checks share the partition's build, so they run in order.
+ci: tools-check
+	$(MAKE) -j4 bench-ant bench-top xcheck ci-layout
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
 
 ci-function: bench-ant bench-top xcheck
 
