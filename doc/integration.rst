@@ -18,7 +18,8 @@ are committed.
 view                   file
 =====================  ========================================================
 GDS                    ``csp_top.gds``, with the partition's GDS merged
-LEF abstract           ``csp_top.lef``, every routing layer up to M7 blocked
+LEF abstract           ``csp_top.lef``, M1 to M6, M8 and M9 blocked whole, M7
+                       blocked between the reserved tracks
 Liberty, SS, TT, FF    ``csp_top_{SS,TT,FF}.lib``, one corner a session, from the
                        SDC without its driving cell
 netlist                ``csp_top.v``, without fill and tap cells
@@ -78,6 +79,14 @@ outline (tracks k = 0, 3, 6 and so on of the M7 grid, offset 0.016 um, pitch
 0.064 um, counted from the block's west edge) is left empty for the SoC's
 MAC-to-PHY buses. No shape of the block overlaps those tracks, via landings
 included.
+
+The abstract leaves those tracks open. Its M7 obstruction is a strip
+0.096 um wide over the two free tracks between each pair of reserved tracks,
+full height, where all of the block's own M7 wires lie. A min-width wire on
+a reserved track then keeps the layer's 0.032 um spacing from the strips on
+both sides. The strips carry ``DESIGNRULEWIDTH 0.032``, because without it
+the kit's spacing table asks 0.072 um from M7 that wide, and a router finds
+no reserved track free.
 
 The block's IR budget assumes the SoC feeds each rail from 16 um bumps every
 50 um, offset by 25 um between VDD and VSS, each bump fed over its footprint on

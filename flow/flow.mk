@@ -138,8 +138,8 @@ trunk-share: $(RESULTS)/6_final.odb flow/trunk_share.py
 	python3 flow/trunk_share.py $(RESULTS)/6_final.def --layers $(TRUNK_LAYERS) --min-share 0.90 > $(REPORTS)/trunk_share.rpt; \
 	  status=$$?; cat $(REPORTS)/trunk_share.rpt; exit $$status
 
-# Routed abstract of a partition for the top
-$(RESULTS)/$(LEVEL).lef: $(RESULTS)/6_final.odb $(call stamped,flow/abstract.tcl)
+# Routed abstract: the partition's for the top, the top's for the SoC
+$(RESULTS)/$(LEVEL).lef: $(RESULTS)/6_final.odb $(call stamped,flow/abstract.tcl flow/$(LEVEL).vars.tcl)
 	$(call pnr_run,flow/abstract.tcl,$(LOGS)/4_abstract.log) || { tail -20 $(LOGS)/4_abstract.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_abstract.log
 
