@@ -63,7 +63,7 @@ signoff:
 
 layouts:
 	$(MAKE) LEVEL=csp_ant final netlist
-	$(MAKE) LEVEL=csp_top final netlist
+	$(MAKE) LEVEL=csp_top final netlist abstract
 	$(MAKE) signoff/csp_top.bumps.toml
 
 signoff-ant signoff-top: signoff-%:
@@ -108,10 +108,23 @@ xcheck:
 signoff/csp_top.bumps.toml: $(BUILD)/csp_top/6_final.def scripts/gen_bump_sources.py
 	python3 scripts/gen_bump_sources.py $< $@
 
-# Reserved M7 tracks in the top's GDS, and the same check failing on a planted wire
-check-m7: $(BUILD)/csp_top/6_final.gds scripts/check_m7_tracks.py tests/cases/make_m7_case.py
+# Reserved M7 tracks in the top's GDS and in its abstract, whose M7 must also cover the GDS's. Each
+# check must fail on its planted case: a wire on a reserved track, an abstract with the whole of M7
+# blocked, and one whose strips leave that wire uncovered.
+M7_CHECK := $(PYTHON_EXE) scripts/check_m7_tracks.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+M7_CASES := $(BUILD)/csp_top/m7_case
+check-m7: $(BUILD)/csp_top/6_final.gds $(BUILD)/csp_top/csp_top.lef scripts/check_m7_tracks.py tests/cases/make_m7_case.py \
+    tests/cases/make_m7_lef_case.py
 	@mkdir -p $(BUILD)/csp_top/reports
-	$(PYTHON_EXE) scripts/check_m7_tracks.py $< $(BUILD)/csp_top/reports/m7_tracks.rpt
-	$(PYTHON_EXE) tests/cases/make_m7_case.py $(BUILD)/csp_top/m7_case.gds
-	! $(PYTHON_EXE) scripts/check_m7_tracks.py $(BUILD)/csp_top/m7_case.gds > $(BUILD)/csp_top/reports/m7_case.rpt
+	$(M7_CHECK) $< $(BUILD)/csp_top/reports/m7_tracks.rpt
+	$(M7_CHECK) --layout $< $(BUILD)/csp_top/csp_top.lef $(BUILD)/csp_top/reports/m7_abstract.rpt
+	$(PYTHON_EXE) tests/cases/make_m7_case.py $(M7_CASES).gds
+	$(PYTHON_EXE) tests/cases/make_m7_lef_case.py whole $(M7_CASES)_whole.lef
+	$(PYTHON_EXE) tests/cases/make_m7_lef_case.py strips $(M7_CASES)_strips.lef
+	! $(M7_CHECK) $(M7_CASES).gds > $(BUILD)/csp_top/reports/m7_case.rpt
 	@grep -q 'reserved M7 tracks FAIL' $(BUILD)/csp_top/reports/m7_case.rpt || { echo "check-m7: the planted wire was not caught"; exit 1; }
+	! $(M7_CHECK) --layout $(M7_CASES).gds $(M7_CASES)_whole.lef > $(BUILD)/csp_top/reports/m7_case_whole.rpt
+	@grep -q '^too close: [1-9]' $(BUILD)/csp_top/reports/m7_case_whole.rpt || { echo "check-m7: the whole M7 obstruction was not caught"; exit 1; }
+	! $(M7_CHECK) --layout $(M7_CASES).gds $(M7_CASES)_strips.lef > $(BUILD)/csp_top/reports/m7_case_strips.rpt
+	@grep -q 'outside OBS and PIN: [1-9]' $(BUILD)/csp_top/reports/m7_case_strips.rpt || { echo "check-m7: the uncovered wire was not caught"; exit 1; }
+	@grep -h -e '^too close' -e '^M7 shapes of' -e '^reserved M7 tracks' $(BUILD)/csp_top/reports/m7_case_whole.rpt $(BUILD)/csp_top/reports/m7_case_strips.rpt
