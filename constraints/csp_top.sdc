@@ -23,8 +23,8 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # Tester shifts the chains: scan enable and test mode are held high.
-    set_case_analysis 1 [get_ports scan_en]
+    # Tester shifts the chains with test mode high. The scan enable is left live at its port budget,
+    # so that its tree is timed to every scan-enable pin at the shift period.
     set_case_analysis 1 [get_ports test_mode]
 }
 

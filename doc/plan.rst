@@ -50,7 +50,9 @@ clock         period               setup / hold unc.   domain
 
 The two clocks are asynchronous. In mode ``func`` both run at speed with
 ``scan_en`` and ``test_mode`` low. In mode ``shift`` both run at 10 ns with
-``scan_en`` and ``test_mode`` high. Corners are the kit's SS (setup and hold),
+``test_mode`` high. ``scan_en`` is left live there at its port budget, so its
+tree is timed from the port to every scan-enable pin at the shift period, for
+setup and hold alike. Corners are the kit's SS (setup and hold),
 FF (hold) and TT (power and clock slew).
 
 The industrial grade is applied by a script that reads the installed kit when
