@@ -78,11 +78,13 @@ own-checks-layout: xcheck check-m7 scan-check
 	$(MAKE) -k LEVEL=csp_ant check-floorplan check-final trunk-share
 	$(MAKE) -k LEVEL=csp_top check-floorplan check-final trunk-share
 
-# The flat timing and its planted cases side by side, then the clock slew
+# The flat timing and its planted cases side by side, then the clock slew and the shift mode's
+# comparison with the scan enable live and held
 own-checks-timing:
 	@status=0; \
 	$(MAKE) -k -j2 flat-timing sta-selftest || status=1; \
-	$(MAKE) -k clock-slew || status=1; exit $$status
+	$(MAKE) -k clock-slew || status=1; \
+	$(MAKE) -k scan-enable-compare || status=1; exit $$status
 
 handoff-all:
 	$(MAKE) LEVEL=csp_ant handoff

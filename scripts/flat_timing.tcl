@@ -167,6 +167,55 @@ proc worst_paths {report side count} {
     puts $report $text
 }
 
+# Scan-enable tree in shift mode, from the port to every scan-enable pin: its latency after the
+# port's own arrival, the worst slew at its pins, and setup and hold slack at the shift period
+proc scan_enable_tree {report} {
+    set port [get_ports scan_en]
+    set start [sta::get_port_pin $port]
+    set pins {}
+    foreach pin [get_pins -quiet -hierarchical */SE] {
+        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+    }
+    if {![llength $pins]} { error "the design has no scan flop" }
+
+    # The path search also brings the arrivals up to date for the properties below.
+    set slacks {}
+    foreach side {max min} {
+        set ends [find_timing_paths -from $port -to $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} { error "no $side path from scan_en to a scan-enable pin" }
+        lappend slacks [ps [[lindex $ends 0] slack]]
+    }
+    set early [ps_of [get_property $start arrival_min_rise] [get_property $start arrival_min_fall] min]
+    set late [ps_of [get_property $start arrival_max_rise] [get_property $start arrival_max_fall] max]
+    set first ""
+    set last ""
+    set slew 0.0
+    foreach pin $pins {
+        set arrival [ps_of [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall] min]
+        if {$first eq "" || $arrival < $first} { set first $arrival }
+        set arrival [ps_of [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] max]
+        if {$last eq "" || $arrival > $last} { set last $arrival }
+        set slew [expr {max($slew, [ps_of [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] max])}]
+    }
+    set line [list scan_en [llength $pins] [format %.1f [expr {$first - $early}]] [format %.1f [expr {$last - $late}]] \
+        [format %.1f $slew] {*}$slacks]
+    puts $report [format "Scan-enable tree: %d pins, latency %s to %s ps, worst slew %s ps, setup %s ps, hold %s ps" \
+        {*}[lrange $line 1 end]]
+    return $line
+}
+
+# Worst of a rise and a fall figure in ps
+proc ps_of {rise fall side} {
+    set values {}
+    foreach value [list $rise $fall] {
+        if {$value eq "" || [string is alpha $value]} continue
+        lappend values [expr {[sta::time_ui_sta $value] * 1e12}]
+    }
+    if {![llength $values]} { error "no timing figure ($rise, $fall)" }
+    if {$side eq "max"} { return [tcl::mathfunc::max {*}$values] }
+    return [tcl::mathfunc::min {*}$values]
+}
+
 proc time_run {mode corner} {
     global partitions report_dir top_dir partition_dir unannotated_limit
     set role [dict get {SS slow TT typical FF fast} $corner]
@@ -294,6 +343,13 @@ proc time_run {mode corner} {
         if {$worst < 0} { lappend failures "$check [ps $worst] ps, $failing failing endpoints" }
     }
 
+    if {$mode eq "shift"} {
+        progress "scan-enable tree"
+        set tree [scan_enable_tree $report]
+        lappend results $tree
+        if {[lindex $tree 5] < 0 || [lindex $tree 6] < 0} { lappend failures "scan-enable tree slack below zero" }
+    }
+
     foreach {side check} {max setup min hold} {
         progress "worst $check paths"
         puts $report ""
@@ -339,6 +395,7 @@ proc summarize {runs} {
             dict set figures $level {}
         }
     }
+    set trees {}
     set report [open [file join $report_dir flat_timing.rpt] w]
     puts $report "Flat timing of csp_top against each level's own sign-off (ps)"
     puts $report ""
@@ -353,12 +410,18 @@ proc summarize {runs} {
         }
         set verdict ""
         set checks {}
+        set tree_seen 0
         foreach line [read_lines $file] {
             set fields [split $line \t]
             switch [lindex $fields 0] {
                 setup - hold {
                     if {[llength $fields] != 5} { error "$file: unparsed line '$line'" }
                     lappend checks $fields
+                }
+                scan_en {
+                    if {[llength $fields] != 7} { error "$file: unparsed line '$line'" }
+                    lappend trees [list $mode $corner {*}[lrange $fields 1 end]]
+                    set tree_seen 1
                 }
                 unannotated - check_setup {}
                 verdict { set verdict [lrange $fields 1 end] }
@@ -368,6 +431,9 @@ proc summarize {runs} {
         if {$verdict eq ""} { lappend failures "$mode $corner: no verdict"; continue }
         if {$verdict ne "PASS"} { lappend failures "$mode $corner [join $verdict]" }
         if {[llength $checks] != 2} { lappend failures "$mode $corner: [llength $checks] of 2 checks recorded" }
+        if {$mode eq "shift" && !$tree_seen} {
+            lappend failures "$mode $corner: no scan-enable tree recorded"
+        }
         foreach fields $checks {
             lassign $fields check worst failing top inside
             set key ${check}_slack_${mode}_${corner}_ns
@@ -385,6 +451,13 @@ proc summarize {runs} {
             }
             puts $report [format "%-6s %-6s %-5s %8s %7s %8s %8s %8s %8s %8s %8s" {*}$columns]
         }
+    }
+    if {[llength $trees]} {
+        puts $report ""
+        puts $report "Scan-enable tree in shift mode, from the port to every scan-enable pin (ps)"
+        puts $report ""
+        puts $report [format "%-6s %-6s %6s %12s %12s %10s %10s %10s" mode corner pins "latency min" "latency max" "worst slew" setup hold]
+        foreach tree $trees { puts $report [format "%-6s %-6s %6s %12s %12s %10s %10s %10s" {*}$tree] }
     }
     puts $report ""
     puts $report "Top: endpoints outside the partitions, against the top's own run with the partitions' timing views."

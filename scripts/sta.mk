@@ -50,8 +50,25 @@ $(SLEW_SESSIONS): slew-session-%:
 	    ( $(STA_INPUTS) SLEW_REPORTS=$(STA_OUT) SLEW_LEVEL=$$level SLEW_CORNER=$$corner \
 	      $(call sta_session,scripts/clock_slew.tcl,$(STA_OUT)/slew_$${level}_$${corner}.log) ) || true
 
-# Planted cases, each of which must fail: a clock tightened by uncertainty in the flat run, and a
-# partition netlist whose leaf clock buffer of 36 registers is a BUFx2.
+# Shift mode with the scan enable live against held, at each level and corner: no endpoint but the
+# scan-enable pins may gain slack with it live.
+COMPARE_RUNS ?= csp_ant:SS csp_ant:FF csp_top:SS csp_top:FF
+compare_session = PLATFORM_DIR=$(PLATFORM_DIR) STA_THREADS=$(STA_THREADS) COMPARE_OUT=$$(dirname $(3)) \
+    COMPARE_SIGNOFF=$(SIGNOFF_OUT)/$(1) COMPARE_PARTITION_VIEWS=$(BUILD)/csp_ant COMPARE_LEVEL=$(1) COMPARE_CORNER=$(2) \
+    $(STA_EXE) -no_init -no_splash -exit tests/shift/scan_enable_compare.tcl > $(3) 2>&1
+.PHONY: scan-enable-compare
+scan-enable-compare:
+	@mkdir -p $(STA_OUT)
+	@status=0; \
+	for run in $(COMPARE_RUNS); do \
+	    level=$${run%%:*}; corner=$${run##*:}; log=$(STA_OUT)/compare_$${level}_$${corner}.log; \
+	    $(call compare_session,$$level,$$corner,$$log); \
+	    tail -1 $$log; tail -1 $$log | grep -q "^scan enable compare $$level $$corner PASS$$" || status=1; \
+	done; exit $$status
+
+# Planted cases, each of which must fail: a clock tightened by uncertainty in the flat run, the scan
+# enable held in shift mode, the hold uncertainty dropped for the live scan enable, and a partition
+# netlist whose leaf clock buffer of 36 registers is a BUFx2.
 SELFTEST_OUT  := $(STA_OUT)/selftest
 SLEW_CASE_OUT := $(SELFTEST_OUT)/csp_ant
 sta-selftest:
@@ -61,6 +78,15 @@ sta-selftest:
 	    $(call sta_session,scripts/flat_timing.tcl,$(SELFTEST_OUT)/flat_func_SS.log) )
 	@tail -1 $(SELFTEST_OUT)/flat_func_SS.rpt | grep -q '^flat timing func SS FAIL:.*setup -[0-9]' \
 	    || { echo "sta-selftest: the tightened clock did not fail the flat timing on setup"; exit 1; }
+	@! ( $(STA_INPUTS) FLAT_REPORTS=$(SELFTEST_OUT) FLAT_MODE=shift FLAT_CORNER=FF \
+	    FLAT_SDC="constraints/csp_top.sdc tests/cases/flat_scan_enable_held.sdc" \
+	    $(call sta_session,scripts/flat_timing.tcl,$(SELFTEST_OUT)/flat_shift_FF.log) )
+	@tail -1 $(SELFTEST_OUT)/flat_shift_FF.rpt | grep -q '^flat timing shift FAIL: no max path from scan_en' \
+	    || { echo "sta-selftest: the held scan enable did not fail the scan-enable tree check"; exit 1; }
+	@! ( COMPARE_PLANT=tests/cases/shift_looser_hold.sdc \
+	    $(call compare_session,csp_ant,FF,$(SELFTEST_OUT)/compare_csp_ant_FF.log) )
+	@tail -1 $(SELFTEST_OUT)/compare_csp_ant_FF.log | grep -q '^scan enable compare csp_ant FF FAIL' \
+	    || { echo "sta-selftest: the loosened hold did not fail the scan-enable comparison"; exit 1; }
 	@sed -f tests/cases/slew_weak_clock_buffer.sed $(SIGNOFF_OUT)/csp_ant/layout/final.v > $(SLEW_CASE_OUT)/layout/final.v
 	@! cmp -s $(SLEW_CASE_OUT)/layout/final.v $(SIGNOFF_OUT)/csp_ant/layout/final.v \
 	    || { echo "sta-selftest: the planted clock buffer is not in the partition's netlist"; exit 1; }
@@ -69,4 +95,4 @@ sta-selftest:
 	    $(call sta_session,scripts/clock_slew.tcl,$(SELFTEST_OUT)/slew_csp_ant_FF.log) )
 	@tail -1 $(SELFTEST_OUT)/slew_csp_ant_FF.rpt | grep -q '^clock slew csp_ant FF FAIL: [0-9]* pins over 60 ps' \
 	    || { echo "sta-selftest: the weak clock buffer did not fail the clock slew"; exit 1; }
-	@echo "sta-selftest: both planted cases fail as they should"
+	@echo "sta-selftest: the four planted cases fail as they should"
