@@ -9,16 +9,24 @@ EQCHECK := eqcheck
 
 THREADS ?= 8
 
-# Every tool that the checks call, and the kit
-CHECK_TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(EQCHECK) verilator yosys openroad klayout python3
+# Every tool that the checks call, each with the option that makes it print its version, and the kit.
+# A tool is run once, since one that is found but can't start for this user (an interpreter in a
+# folder that the user can't read, say) would otherwise fail only deep inside a check.
+CHECK_TOOLS := signoff:--version $(SYNTH):--version $(PNR):-version $(SIM):--version $(EQCHECK):--version \
+               verilator:--version yosys:-V openroad:-version klayout:-v python3:--version
 .PHONY: tools-check
 tools-check:
 	@missing=0; \
-	for tool in $(CHECK_TOOLS); do \
-	    command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed"; missing=1; }; \
+	for entry in $(CHECK_TOOLS); do \
+	    tool=$${entry%%:*}; option=$${entry#*:}; \
+	    if ! command -v $$tool >/dev/null 2>&1; then \
+	        echo "tools: $$tool is not installed"; missing=1; \
+	    elif ! $$tool $$option >/dev/null 2>&1 </dev/null; then \
+	        echo "tools: $$tool is installed but '$$tool $$option' fails for user $$(id -un)"; missing=1; \
+	    fi; \
 	done; \
 	[ -d "$(PLATFORM_DIR)" ] || { echo "tools: no ASAP7 platform at $(PLATFORM_DIR)"; missing=1; }; \
-	[ $$missing -eq 0 ] && echo "tools: $(CHECK_TOOLS) and the ASAP7 platform are installed"; \
+	[ $$missing -eq 0 ] && echo "tools: every tool runs for user $$(id -un), and the ASAP7 platform is installed"; \
 	exit $$missing
 
 # Synthesis: $(call synth_run,TOP,FILELIST,OUTDIR)
