@@ -1,8 +1,11 @@
-# Our own timing checks on the sign-off outputs: flat timing across both levels, clock slew at every corner
+# Our own timing checks on the sign-off outputs: flat timing across both levels, clock slew at every
+# corner, and the hand-off timing views against the routed top
 
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_OUT  ?= build/signoff
+HANDOFF_DIR  ?= build/handoff
+PARTITION_DIR ?= $(BUILD)/csp_ant
 STA_EXE      ?= sta
 STA_THREADS  ?= 4
 STA_OUT      := $(BUILD)/sta
@@ -11,6 +14,7 @@ STA_OUT      := $(BUILD)/sta
 FLAT_RUNS    ?= func:SS func:FF shift:SS shift:FF
 SLEW_LEVELS  ?= csp_ant csp_top flat
 SLEW_CORNERS ?= SS TT FF
+VIEW_CORNERS ?= SS FF
 
 STA_INPUTS = PLATFORM_DIR=$(PLATFORM_DIR) STA_THREADS=$(STA_THREADS) \
     FLAT_TOP_OUT=$(SIGNOFF_OUT)/csp_top FLAT_PARTITION_OUT=$(SIGNOFF_OUT)/csp_ant \
@@ -19,7 +23,7 @@ STA_INPUTS = PLATFORM_DIR=$(PLATFORM_DIR) STA_THREADS=$(STA_THREADS) \
 # $(call sta_session,SCRIPT,LOG): one session, whose last line is its verdict
 sta_session = $(STA_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; tail -1 $(2); exit $$status
 
-.PHONY: flat-timing clock-slew sta-selftest
+.PHONY: flat-timing clock-slew sta-selftest view-check
 
 # Each mode and corner is one session, STA_JOBS of them at a time. A failed session leaves no result,
 # which fails the summary.
@@ -96,3 +100,22 @@ sta-selftest:
 	@tail -1 $(SELFTEST_OUT)/slew_csp_ant_FF.rpt | grep -q '^clock slew csp_ant FF FAIL: [0-9]* pins over 60 ps' \
 	    || { echo "sta-selftest: the weak clock buffer did not fail the clock slew"; exit 1; }
 	@echo "sta-selftest: the four planted cases fail as they should"
+
+# Hand-off views: each corner times the routed top, whose session writes the wrapper's constraints,
+# and then the view in its wrapper. The summary compares the two port group by port group.
+VIEW_INPUTS   = PLATFORM_DIR=$(PLATFORM_DIR) STA_THREADS=$(STA_THREADS) VIEW_TOP_OUT=$(SIGNOFF_OUT)/csp_top \
+    VIEW_PARTITION_VIEWS=$(PARTITION_DIR) VIEW_HANDOFF=$(HANDOFF_DIR)/csp_top
+VIEW_SESSIONS := $(addprefix view-session-,$(VIEW_CORNERS))
+.PHONY: $(VIEW_SESSIONS)
+
+view-check:
+	@mkdir -p $(STA_OUT) && rm -rf $(STA_OUT)/view_*
+	@$(MAKE) --no-print-directory -j$(STA_JOBS) $(VIEW_SESSIONS)
+	@$(VIEW_INPUTS) VIEW_REPORTS=$(STA_OUT) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    $(call sta_session,scripts/view_check.tcl,$(STA_OUT)/view_check.log)
+
+$(VIEW_SESSIONS): view-session-%:
+	@( $(VIEW_INPUTS) VIEW_REPORTS=$(STA_OUT) VIEW_SIDE=routed VIEW_CORNER=$* \
+	   $(call sta_session,scripts/view_check.tcl,$(STA_OUT)/view_routed_$*.log) ) || true
+	@( $(VIEW_INPUTS) VIEW_REPORTS=$(STA_OUT) VIEW_SIDE=view VIEW_CORNER=$* \
+	   $(call sta_session,scripts/view_check.tcl,$(STA_OUT)/view_view_$*.log) ) || true
