@@ -23,7 +23,7 @@ STA_INPUTS = PLATFORM_DIR=$(PLATFORM_DIR) STA_THREADS=$(STA_THREADS) \
 # $(call sta_session,SCRIPT,LOG): one session, whose last line is its verdict
 sta_session = $(STA_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; tail -1 $(2); exit $$status
 
-.PHONY: flat-timing clock-slew sta-selftest view-check
+.PHONY: flat-timing clock-slew sta-selftest view-check view-selftest
 
 # Each mode and corner is one session, STA_JOBS of them at a time. A failed session leaves no result,
 # which fails the summary.
@@ -119,3 +119,20 @@ $(VIEW_SESSIONS): view-session-%:
 	   $(call sta_session,scripts/view_check.tcl,$(STA_OUT)/view_routed_$*.log) ) || true
 	@( $(VIEW_INPUTS) VIEW_REPORTS=$(STA_OUT) VIEW_SIDE=view VIEW_CORNER=$* \
 	   $(call sta_session,scripts/view_check.tcl,$(STA_OUT)/view_view_$*.log) ) || true
+
+# Planted case, which must fail: a copy of the SS view whose setup arcs of the weight engine's
+# inputs are 20 ps smaller, timed against the routed top at SS.
+VIEW_CASE_OUT := $(STA_OUT)/view_selftest
+view-selftest:
+	@rm -rf $(VIEW_CASE_OUT) && mkdir -p $(VIEW_CASE_OUT)/csp_top
+	@$(PYTHON_EXE) tests/cases/make_view_case.py $(HANDOFF_DIR)/csp_top/csp_top_SS.lib $(VIEW_CASE_OUT)/csp_top/csp_top_SS.lib
+	@( $(VIEW_INPUTS) VIEW_REPORTS=$(VIEW_CASE_OUT) VIEW_SIDE=routed VIEW_CORNER=SS \
+	   $(call sta_session,scripts/view_check.tcl,$(VIEW_CASE_OUT)/view_routed_SS.log) ) || true
+	@( $(VIEW_INPUTS) VIEW_REPORTS=$(VIEW_CASE_OUT) VIEW_HANDOFF=$(VIEW_CASE_OUT)/csp_top VIEW_SIDE=view VIEW_CORNER=SS \
+	   $(call sta_session,scripts/view_check.tcl,$(VIEW_CASE_OUT)/view_view_SS.log) ) || true
+	@! ( $(VIEW_INPUTS) VIEW_REPORTS=$(VIEW_CASE_OUT) VIEW_CORNERS=SS \
+	    $(call sta_session,scripts/view_check.tcl,$(VIEW_CASE_OUT)/view_check.log) )
+	@grep -q '^we_inputs  *SS  *setup .* FAIL$$' $(VIEW_CASE_OUT)/view_check.rpt \
+	    && tail -1 $(VIEW_CASE_OUT)/view_check.rpt | grep -q '^view check FAIL:.*we_inputs SS setup: view +[0-9.]* ps' \
+	    || { echo "view-selftest: the planted view did not fail the view check on the weight engine's inputs"; exit 1; }
+	@echo "view-selftest: the planted view fails as it should"
