@@ -29,8 +29,8 @@ proc require {files} {
     if {[llength $missing]} { error "missing input: [join $missing {, }]" }
 }
 
-# The sign-off writes its constraints in ns and fF, and the libraries here count in ps. The
-# periods read back must be those of a clock in the hundreds of MHz.
+# The sign-off writes its constraints in ns and fF, and the libraries here count in ps. A period
+# read back outside 100 ps to 100 ns means the file was written in other units.
 proc read_sdc_ns {file} {
     set_cmd_units -time ns -capacitance fF
     read_sdc $file
@@ -55,7 +55,7 @@ proc corner_libraries {kit corner} {
 }
 
 # The SEQ libraries are read without the clock gates' arc condition on SE, as sign-off's timing
-# reads them (see flat_timing.tcl).
+# reads them.
 proc without_gate_condition {file dir} {
     set channel [open $file rb]
     set text [read $channel]
