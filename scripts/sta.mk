@@ -122,7 +122,7 @@ $(VIEW_SESSIONS): view-session-%:
 
 # Planted case, which must fail: a copy of the SS view whose setup arcs of the weight engine's
 # inputs are 20 ps smaller, timed against the routed top at SS.
-VIEW_CASE_OUT := $(STA_OUT)/view_selftest
+VIEW_CASE_OUT := $(STA_OUT)/planted_view
 view-selftest:
 	@rm -rf $(VIEW_CASE_OUT) && mkdir -p $(VIEW_CASE_OUT)/csp_top
 	@$(PYTHON_EXE) tests/cases/make_view_case.py $(HANDOFF_DIR)/csp_top/csp_top_SS.lib $(VIEW_CASE_OUT)/csp_top/csp_top_SS.lib
