@@ -73,5 +73,16 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_phy] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_phy]
 
+# Scan enable in shift mode
+# The enable reaches the flops of both clocks, which the tester runs at the shift period. It takes its
+# budget on clk_phy as well, so that hold into the clk_phy flops is checked on their own clock.
+if {$mode eq "shift"} {
+    set outside [at_mean_arrival clk_phy]
+    set_input_delay {*}$outside -max 470 -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+    # The shift period, not the crossings' 1176 ps, bounds the enable's paths into either clock.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+}
+
 # Grade
 source [file join [file dirname [info script]] grade.tcl]
