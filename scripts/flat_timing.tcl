@@ -204,6 +204,25 @@ proc scan_enable_tree {report} {
     return $line
 }
 
+# Insertion delay of a clock to its registers' clock pins: the earliest and the latest arrival
+proc clock_insertion {report clock} {
+    set pins [all_registers -clock $clock -clock_pins]
+    if {![llength $pins]} { error "clock $clock reaches no register" }
+    # A path search brings the arrivals up to date for the properties.
+    find_timing_paths -path_delay min_max -group_path_count 1
+    set first ""
+    set last ""
+    foreach pin $pins {
+        set early [ps_of [get_property $pin arrival_min_rise] {} min]
+        set late [ps_of [get_property $pin arrival_max_rise] {} max]
+        if {$first eq "" || $early < $first} { set first $early }
+        if {$last eq "" || $late > $last} { set last $late }
+    }
+    set line [list clock $clock [llength $pins] [format %.1f $first] [format %.1f $last]]
+    puts $report [format "Clock %s: %d register clock pins, insertion delay %s to %s ps" {*}[lrange $line 1 end]]
+    return $line
+}
+
 # Worst of a rise and a fall figure in ps
 proc ps_of {rise fall side} {
     set values {}
@@ -343,6 +362,10 @@ proc time_run {mode corner} {
         if {$worst < 0} { lappend failures "$check [ps $worst] ps, $failing failing endpoints" }
     }
 
+    if {$mode eq "func"} {
+        progress "clock insertion"
+        foreach clock {clk_core clk_phy} { lappend results [clock_insertion $report $clock] }
+    }
     if {$mode eq "shift"} {
         progress "scan-enable tree"
         set tree [scan_enable_tree $report]
@@ -396,6 +419,7 @@ proc summarize {runs} {
         }
     }
     set trees {}
+    set clocks {}
     set report [open [file join $report_dir flat_timing.rpt] w]
     puts $report "Flat timing of csp_top against each level's own sign-off (ps)"
     puts $report ""
@@ -411,12 +435,18 @@ proc summarize {runs} {
         set verdict ""
         set checks {}
         set tree_seen 0
+        set clocks_seen 0
         foreach line [read_lines $file] {
             set fields [split $line \t]
             switch [lindex $fields 0] {
                 setup - hold {
                     if {[llength $fields] != 5} { error "$file: unparsed line '$line'" }
                     lappend checks $fields
+                }
+                clock {
+                    if {[llength $fields] != 5} { error "$file: unparsed line '$line'" }
+                    lappend clocks [list $mode $corner {*}[lrange $fields 1 end]]
+                    incr clocks_seen
                 }
                 scan_en {
                     if {[llength $fields] != 7} { error "$file: unparsed line '$line'" }
@@ -431,6 +461,9 @@ proc summarize {runs} {
         if {$verdict eq ""} { lappend failures "$mode $corner: no verdict"; continue }
         if {$verdict ne "PASS"} { lappend failures "$mode $corner [join $verdict]" }
         if {[llength $checks] != 2} { lappend failures "$mode $corner: [llength $checks] of 2 checks recorded" }
+        if {$mode eq "func" && $clocks_seen != 2} {
+            lappend failures "$mode $corner: $clocks_seen of 2 clock insertion delays recorded"
+        }
         if {$mode eq "shift" && !$tree_seen} {
             lappend failures "$mode $corner: no scan-enable tree recorded"
         }
@@ -451,6 +484,13 @@ proc summarize {runs} {
             }
             puts $report [format "%-6s %-6s %-5s %8s %7s %8s %8s %8s %8s %8s %8s" {*}$columns]
         }
+    }
+    if {[llength $clocks]} {
+        puts $report ""
+        puts $report "Clock insertion delay to the registers' clock pins, flat (ps)"
+        puts $report ""
+        puts $report [format "%-6s %-6s %-9s %9s %9s %9s" mode corner clock registers earliest latest]
+        foreach clock $clocks { puts $report [format "%-6s %-6s %-9s %9s %9s %9s" {*}$clock] }
     }
     if {[llength $trees]} {
         puts $report ""
