@@ -24,10 +24,12 @@ proc cell_libraries {corner} {
     return $files
 }
 
-# Macro views of a corner: a view named for the sign-off corner (such as csp_ant_SS.lib) is taken
-# in the version of the corner asked for, and single views as they are.
+# Macro views of a corner: a view named for a corner (such as csp_ant_SS.lib) is taken in the
+# version of the corner asked for, and single views as they are. The name is matched for any corner,
+# since make names the partition's view once for the default corner while a view of the top at
+# another corner runs with SIGNOFF_CORNER set to that corner.
 proc macro_libraries {corner} {
-    lmap lib $::ADDITIONAL_LIBS { regsub "_$::env(SIGNOFF_CORNER)\\.lib\$" $lib "_$corner.lib" }
+    lmap lib $::ADDITIONAL_LIBS { regsub {_(SS|TT|FF)\.lib$} $lib "_$corner.lib" }
 }
 
 # Stages that repair at several corners read each corner's libraries and time it in a scene of
