@@ -47,8 +47,9 @@ early-top:
 
 # Whole sign-off, outside CI: both levels rebuilt from their sources to GDS, the sign-off command
 # at each level (the partition first, since the top's levels and ir checks read its run), then the
-# project's own checks and the hand-off views. The own checks on the layouts and the hand-off views
-# run beside the top's sign-off; the timing ones read its outputs and follow it. Every part runs even
+# project's own checks and the hand-off views. The own checks on the layouts run beside the top's
+# sign-off; the hand-off views, whose top timing views take the sign-off's parasitics, and the timing
+# checks, which read its outputs, follow it. Every part runs even
 # when another fails, and the target fails unless both levels give SIGNOFF PASS and every own check
 # passes. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -57,7 +58,8 @@ signoff:
 	$(MAKE) layouts
 	@status=0; \
 	$(MAKE) -k signoff-ant || status=1; \
-	$(MAKE) -k -j2 signoff-top own-checks-layout handoff-all || status=1; \
+	$(MAKE) -k -j2 signoff-top own-checks-layout || status=1; \
+	$(MAKE) -k handoff-all || status=1; \
 	$(MAKE) -k own-checks-timing || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
@@ -78,13 +80,14 @@ own-checks-layout: xcheck check-m7 scan-check
 	$(MAKE) -k LEVEL=csp_ant check-floorplan check-final trunk-share
 	$(MAKE) -k LEVEL=csp_top check-floorplan check-final trunk-share
 
-# The flat timing and its planted cases side by side, then the clock slew and the shift mode's
-# comparison with the scan enable live and held
+# The flat timing and its planted cases side by side, then the clock slew, the shift mode's
+# comparison with the scan enable live and held, and the top's hand-off views against the routed top
 own-checks-timing:
 	@status=0; \
 	$(MAKE) -k -j2 flat-timing sta-selftest || status=1; \
 	$(MAKE) -k clock-slew || status=1; \
-	$(MAKE) -k scan-enable-compare || status=1; exit $$status
+	$(MAKE) -k scan-enable-compare || status=1; \
+	$(MAKE) -k -j2 view-check view-selftest || status=1; exit $$status
 
 handoff-all:
 	$(MAKE) LEVEL=csp_ant handoff

@@ -34,6 +34,32 @@ The source constraints are ``constraints/csp_top.sdc`` with
 the design is signed off (see the README), the views come from the best
 routed database and carry its open items.
 
+What the views carry, and what they leave out:
+
+* The Liberty views are written in mode ``func``, where ``scan_en`` and
+  ``test_mode`` are held low, so they have no arcs on the scan and test
+  ports. Scan timing is signed off inside the block (mode ``shift`` at both
+  levels and flat), and the SoC times only the scan ports' wires to the
+  block's pins at the budget below.
+* Delays and the SPEF come from the kit's one set of RC rules, used for the
+  slow and the fast corner alike.
+* The SRAM banks have only a typical timing view in the kit. The block's
+  paths through them carry the grade's 10% on each side, with the end-of-life
+  factor at SS, and their figures are an estimate.
+* The views' setup and hold arcs carry the grade's derates, but the
+  clock-to-output arcs are written at nominal delay. Time the block's
+  instance with the grade's cell derates of the corner (late 1.113 at SS and
+  1.05 at FF and TT, early 0.95), as ``make view-check`` does, or the outputs
+  read about 100 ps kinder at SS than the routed block.
+* The reset pins are bounded inside the block by a maximum delay of 1176 ps
+  that ignores clock latency, which no Liberty arc can carry. Their arcs in
+  the views count the capture clock's latency, so they read up to about
+  200 ps kinder than the block's own bound. Time the reset wires to the block
+  against that bound, not against the views.
+* ``make view-check`` times the top's SS and FF views under the port budgets
+  and compares each port group with the routed top's own paths; the release
+  record has the table.
+
 Clocks and resets
 -----------------
 
@@ -44,6 +70,11 @@ sources should stay within those figures of jitter. Both clocks must run
 while either reset is low. Each reset pin may be asserted at any time and
 must stay low for at least 100 ns. The block needs no reset sequence between
 the two pins.
+
+The clocks' insertion delay inside the block (Figures, below) sets the SoC's
+clock balancing. The port budgets count from the mean arrival at the block's
+registers, so the SoC balances its own registers at the far end of each port
+to that mean.
 
 Port timing
 -----------
@@ -88,13 +119,45 @@ both sides. The strips carry ``DESIGNRULEWIDTH 0.032``, because without it
 the kit's spacing table asks 0.072 um from M7 that wide, and a router finds
 no reserved track free.
 
+The SoC can check the tracks on its own side. No M7 shape of the block's GDS
+may come within the layer's spacing of a min-width wire centred on a reserved
+track, and the abstract's M7 obstruction must leave the same width free.
+``make check-m7`` does both on the block (``scripts/check_m7_tracks.py``), and
+the script takes any GDS or LEF with the same track settings.
+
 The block's IR budget assumes the SoC feeds each rail from 16 um bumps every
 50 um, offset by 25 um between VDD and VSS, each bump fed over its footprint on
 the block's M9 straps. The 2% static drop per rail is split into 0.3% inside
 each partition and 1.7% at the top. Each SRAM bank is taken at 3 mW at full
-activity, which makes 288 mW of banks in the block.
+activity, which makes 288 mW of banks in the block. The sign-off's power on its
+simulated workload, at its power corner, and the banks' share of it are under
+Figures, with each level's worst static drop.
 
 The partition's abstract (``csp_ant.lef``) writes each M6 supply strap as
 abutting pieces of about 5 um, whose union is the strap. An IR tool that
 feeds a block's current through the middle of each pin rectangle then
 spreads it along the straps, as the partition's cells draw it.
+
+Scan and test
+-------------
+
+The block has six scan chains, four on ``clk_core`` through all eight
+partitions and the spine, and two on ``clk_phy`` in the spine alone (lengths
+under Figures). The chains shift on the rising edge of their own clock, at
+the 10 ns shift period of mode ``shift``, with ``test_mode`` and ``scan_en``
+high. ``SDFHx1`` has only an inverted output, so a chain of an odd number of
+inversions gives its data back inverted. Each chain's ``scan_in`` and
+``scan_out`` take the weight engine's 470 ps budget on either side, as do
+``scan_en`` and ``test_mode``.
+
+``scan_en`` fans out to every scan flop of both levels through a buffer tree.
+After the last shift edge the tester must hold ``scan_en`` stable, then drop
+it, and leave the tree's latency plus the flops' setup before the capture
+edge. The tree's latency and slack at the shift period are under Figures; one
+full shift period between the change of ``scan_en`` and the capture edge
+covers them with margin.
+
+Figures
+-------
+
+.. include:: integration_figures.rst

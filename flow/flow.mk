@@ -143,10 +143,17 @@ $(RESULTS)/$(LEVEL).lef: $(RESULTS)/6_final.odb $(call stamped,flow/abstract.tcl
 	$(call pnr_run,flow/abstract.tcl,$(LOGS)/4_abstract.log) || { tail -20 $(LOGS)/4_abstract.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_abstract.log
 
-# Timing views of the routed partition, one corner a session
+# Timing views of a routed level, one corner a session. The top's are for hand-off alone, so they
+# are written on the sign-off's parasitics of its whole run.
 VIEW_ROLES := SS:slow FF:fast TT:typical
-$(RESULTS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(call stamped,flow/views.tcl $(FLOW_COMMON))
-	SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(lastword $(subst :, ,$(filter $*:%,$(VIEW_ROLES)))) \
+SIGNOFF_OUT ?= build/signoff
+ifeq ($(LEVEL),csp_top)
+view_spef = $(SIGNOFF_OUT)/csp_top/parasitics/$(1).spef
+$(call view_spef,%):
+	@echo "views: the top's views need the sign-off's parasitics at $@ (make signoff-top first)"; exit 1
+endif
+$(RESULTS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(call stamped,flow/views.tcl $(FLOW_COMMON) $(call view_spef,%))
+	SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(lastword $(subst :, ,$(filter $*:%,$(VIEW_ROLES)))) VIEW_SPEF=$(call view_spef,$*) \
 	    $(call pnr_run,flow/views.tcl,$(LOGS)/4_views_$*.log) || { tail -20 $(LOGS)/4_views_$*.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/4_views_$*.log
 

@@ -553,8 +553,11 @@ proc summarize {corners} {
                         lappend gaps [list $name [expr {[dict get $values view] - [dict get $values routed]}]]
                     }
                 }
-                # The fast corner is the hold corner; its setup is only reported.
-                set judged [expr {$corner ne "FF" || $check eq "hold"}]
+                # The fast corner is the hold corner; its setup is only reported. The resets are only
+                # reported too: the block bounds them by a maximum delay that ignores clock latency,
+                # which no Liberty check arc carries, so the view's reset arcs count the capture
+                # clock's latency that the bound leaves out.
+                set judged [expr {($corner ne "FF" || $check eq "hold") && $group ne "resets"}]
                 set view_worst [dict get $worst view]
                 set routed_worst [dict get $worst routed]
                 set change -
@@ -601,6 +604,7 @@ proc summarize {corners} {
     }
     puts $report ""
     puts $report "A view more optimistic than the routed top by over $tolerance ps fails at SS (setup and hold) and FF (hold)."
+    puts $report "The resets are reported only: their bound is set_max_delay -ignore_clock_latency, which the view cannot carry."
     foreach line $one_sided { puts $report $line }
     puts $report ""
     puts $report "View minus routed slack port by port, from the most pessimistic port to the most optimistic:"
