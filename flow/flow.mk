@@ -49,6 +49,7 @@ $(STAMPS)/%.sha256: % FORCE_STAMP
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 .DELETE_ON_ERROR:
+.PRECIOUS: $(STAMPS)/%.sha256
 .PHONY: synth floorplan power scan place cts grt route eco final netlist abstract views handoff check-floorplan check-final place-ci equiv flow-selftest trunk-share
 
 synth: $(RESULTS)/synth.v
