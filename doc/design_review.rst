@@ -173,3 +173,55 @@ open.
      - When the lanes report one round with different round numbers, every
        lane's copy of the slot is made fresh.
      - top bench, ``test=missed_rounds``
+
+Review of the landed design
+---------------------------
+
+A later review read what had landed, the flow and the checks as well as the
+plan, and added findings C1 to C4. They are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The CI script named the four team tools, which the project keeps to
+       ``tools/``.
+     - low
+     - The presence check is ``make tools-check`` in ``tools/tools.mk``, and
+       ``make ci`` runs it first, so ``.ci/run`` calls make alone.
+     - ``.ci/run`` on a clean clone with an empty home passes as root in
+       20 minutes. As a new user ``make tools-check`` stops it at once,
+       because the sign-off command's interpreter can be read by root alone
+       (r16)
+   * - C2
+     - The utilisation check of the floorplan check had never been seen to
+       fail.
+     - medium
+     - ``make flow-selftest`` plants a core half again as wide (35.4%
+       against 48 to 58%) and needs ``FAIL utilization``; CI runs the
+       selftest.
+     - ``make flow-selftest`` (r16)
+   * - C3
+     - ``scan_en`` was held in both modes, so its tree from the port to
+       about 47,000 scan-enable pins was timed in no mode.
+     - medium
+     - ``scan_en`` is live in ``shift`` at its port budget. The flat timing
+       reports the tree's latency, slew and slack, and fails where it finds
+       no path. A comparison with the enable held shows that no other
+       endpoint gains slack.
+     - sign-off ``slack`` in both modes, the flat timing and
+       ``make scan-enable-compare`` (r16)
+   * - C4
+     - The aged late derate lands on the capture clock of SS hold checks,
+       so SS hold is checked aged where the specification asks fresh.
+     - low
+     - Kept, because it is stricter and cannot be split from the aged
+       launch clock of setup in one session; the grade table in the plan
+       states it.
+     - the plan's grade table
