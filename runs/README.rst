@@ -159,3 +159,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0 (ant, top)
      - 23,169 (ant), 275,412 (top) die
+   * - `r16 <r16_eco_scan_enable.rst>`_
+     - 59e1dec to 1365817
+     - both
+     - ECO stage at both levels (9 and 13 hold buffers); sign-off's timing checks with scan_en live in shift pass at both levels after the top's fix; own checks and the view check pass on the ECO layouts
+     - +44.7 (ant), sign-off; +44.7 flat
+     - 0
+     - +9.0 (ant), sign-off, FF; +9.0 flat
+     - 0
+     - 0 (router, both)
+     - 23,169 (ant), 275,412 (top) die
