@@ -74,14 +74,18 @@ set_false_path -hold -from [get_clocks clk_phy] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_phy]
 
 # Scan enable in shift mode
-# The enable reaches the flops of both clocks, which the tester runs at the shift period. It takes its
-# budget on clk_phy as well, so that hold into the clk_phy flops is checked on their own clock.
+# The enable reaches the flops of both clocks, which the tester runs at the shift period, so it takes
+# its budget on clk_phy as well. Each clock's flops are then timed against the enable's arrival on
+# their own clock, at the shift period, for setup and hold.
 if {$mode eq "shift"} {
     set outside [at_mean_arrival clk_phy]
     set_input_delay {*}$outside -max 470 -add_delay [get_ports scan_en]
     set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
-    # The shift period, not the crossings' 1176 ps, bounds the enable's paths into either clock.
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+    # The enable's arrival on one clock into the other clock's flops is no crossing: the same edge is
+    # timed on the flops' own clock above, so the crossings' 1176 ps bound is taken off these paths.
+    set_false_path -setup -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_phy]
+    # As above, from the clk_phy arrival into the clk_core flops.
+    set_false_path -setup -from [get_clocks clk_phy] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # Grade
