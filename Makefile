@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= /opt/eda/bin/python3
 CHECKS_OUT   := $(BUILD)/signoff-ci
 
-.PHONY: ci ci-layout ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
+.PHONY: integration-figures ci ci-layout ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
 
 # CI: the tools' presence, then side by side sign-off's lock, design, bench, coverage and mutant checks
 # at both levels, the four-state reset check, and the layout checks: the partition's flow through
@@ -108,6 +108,12 @@ xcheck:
 	! $(call sim_run,rtl/csp_top.f,$(XCHECK_FILES),csp_top_xcheck_tb,+skip_reset,$(BUILD)/xcheck/no_reset.log)
 	@grep -q '^XCHECK FAIL' $(BUILD)/xcheck/no_reset.log || { echo "xcheck: the run without reset did not fail"; exit 1; }
 	@echo "xcheck: no control output unknown after reset; without reset the check fails as it should"
+
+# Figures of the integration notes from one whole run's outputs: RUN names the run in runs/
+integration-figures:
+	@[ -n "$(RUN)" ] || { echo "integration-figures: name the run, as RUN=rNN"; exit 1; }
+	python3 scripts/integration_figures.py --run "$(RUN)" --commit $$(git rev-parse --short HEAD) \
+	    --signoff $(SIGNOFF_OUT) --sta $(STA_OUT) --scan $(SCAN_OUT) doc/integration_figures.rst
 
 # IR feed points of the top for sign-off, from its routed grid
 signoff/csp_top.bumps.toml: $(BUILD)/csp_top/6_final.def scripts/gen_bump_sources.py
