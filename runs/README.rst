@@ -159,6 +159,16 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0 (ant, top)
      - 23,169 (ant), 275,412 (top) die
+   * - `r15 <r15_whole_run_pass.rst>`_
+     - a3e87d0
+     - both
+     - make signoff from a clean clone: SIGNOFF PASS at both levels, every own check passing, make signoff: PASS
+     - +44.7 (ant), +64.4 (top), sign-off
+     - 0
+     - +8.6 (ant), +8.3 (top), sign-off, FF
+     - 0
+     - 0 (ant, top)
+     - 23,169 (ant), 275,412 (top) die
    * - `r16 <r16_eco_scan_enable.rst>`_
      - 59e1dec to 1365817
      - both

@@ -73,10 +73,23 @@ flops of the ingress FIFOs fell under the crossings' 1176 ps bound:
          4044 of 59642 endpoints miss, by 1594 ns in all
 
 The tester runs both clocks at the shift period, so the enable now takes its
-budget on ``clk_phy`` as well, and a maximum delay of the shift period from
-the port replaces the crossings' bound on its paths. Hold into the
-``clk_phy`` flops is then checked on their own clock. The top's second try
-passed slack in every mode and corner (36 of 36).
+budget on ``clk_phy`` as well. The second try bounded the enable's paths by a
+maximum delay of the shift period from the port. It passed slack in every
+mode and corner (36 of 36), but the sdc check refuses any maximum delay over
+one ``clk_core`` period:
+
+::
+
+    FAIL  sdc          22 of 23 items passed, 8168 s
+            fail limits/shift: set_max_delay: 10 (at most 1.176)
+
+The third form times each clock's flops against the enable's arrival on
+their own clock, and takes the other clock's arrival off by a false setup
+path through the port, in each direction. Hold across the clocks was already
+false under the crossings. Timed on the second try's outputs, the flop that
+had failed now has +8,624 ps of setup and +544.6 ps of hold, and the worst
+enable hold is +17.1 ps at SS (``u_reset_ctrl.state[1]``, on ``clk_phy``).
+The sign-off's partial run on this form is recorded below.
 
 ``make scan-enable-compare`` times shift mode on the sign-off outputs twice,
 with the enable live and held, and fails if any endpoint other than a
