@@ -130,8 +130,9 @@ The block's IR budget assumes the SoC feeds each rail from 16 um bumps every
 the block's M9 straps. The 2% static drop per rail is split into 0.3% inside
 each partition and 1.7% at the top. Each SRAM bank is taken at 3 mW at full
 activity, which makes 288 mW of banks in the block. The sign-off's power on its
-simulated workload, at its power corner, and the banks' share of it are under
-Figures, with each level's worst static drop.
+simulated workload at TT and the banks' share of it are under Figures, with
+each level's worst static drop. That workload puts about 5.4 mW on each bank,
+more than the 3 mW assumed above, and the drop figures are at that power.
 
 The partition's abstract (``csp_ant.lef``) writes each M6 supply strap as
 abutting pieces of about 5 um, whose union is the strap. An IR tool that

@@ -139,8 +139,9 @@ def main():
         rows.append([name, f"{total:.1f}", f"{banks:.1f}", f"{100.0 * banks / total:.0f}%", f"{drop:.2f}%"])
     lines += ["Power and static drop", "~~~~~~~~~~~~~~~~~~~~~", ""]
     lines += [
-        "Sign-off's power at its power corner on the simulated workload, the SRAM banks' part of it, and the",
-        "worst static drop of either rail at that power (mW). Each level's drop is its own share of the budget.",
+        "Sign-off's power on the simulated workload at TT, its power corner, the SRAM banks' part of it, and",
+        "the worst static drop of either rail at that power (mW). Each level's drop is its own share of the",
+        "budget.",
         "",
     ]
     lines += table(["level", "power", "banks", "banks' share", "worst drop"], rows) + [""]
