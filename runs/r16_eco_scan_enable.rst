@@ -95,14 +95,14 @@ The sign-off's partial run on this form is recorded below.
 with the enable live and held, and fails if any endpoint other than a
 scan-enable pin gains slack:
 
-==========  ======  ==============  ==============  ==========================
-level       corner  live            held            other endpoints
-==========  ======  ==============  ==============  ==========================
-csp_ant     SS      +2624.0 / +23.9 +3252.8 / +25.8 74 stricter (up to 4.2 ps)
-csp_ant     FF      +3048.7 / +9.0  +3363.1 / +9.0  154 stricter (up to 4.1 ps)
-csp_top     SS      +289.9 / +17.1  +289.9 / +24.5  none changed
-csp_top     FF      +709.1 / +9.2   +709.1 / +9.2   4 stricter (up to 0.02 ps)
-==========  ======  ==============  ==============  ==========================
+=======  ======  ===============  ===============  ===========================
+level    corner  live             held             other endpoints
+=======  ======  ===============  ===============  ===========================
+csp_ant  SS      +2624.0 / +23.9  +3252.8 / +25.8  74 stricter (up to 4.2 ps)
+csp_ant  FF      +3048.7 / +9.0   +3363.1 / +9.0   154 stricter (up to 4.1 ps)
+csp_top  SS      +289.9 / +17.1   +289.9 / +24.5   none changed
+csp_top  FF      +709.1 / +9.2    +709.1 / +9.2    4 stricter (up to 0.02 ps)
+=======  ======  ===============  ===============  ===========================
 
 The figures are worst setup and hold in ps. The endpoints that change are SI
 and D pins whose library constraints are conditioned on SE. With SE live,
