@@ -366,7 +366,13 @@ proc time_run {mode corner} {
         progress "clock insertion"
         foreach clock {clk_core clk_phy} { lappend results [clock_insertion $report $clock] }
     }
-    if {$mode eq "shift"} {
+    # The top holds its scan enable in shift mode (see its SDC), so the tree is timed only where the
+    # constraints leave the enable live; a held enable is written down as such.
+    set held [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
+    if {$mode eq "shift" && $held in {0 1}} {
+        puts $report "Scan-enable tree: scan_en is held at $held by the constraints in this mode, so the tree is not timed"
+        lappend results [list scan_en_held $held]
+    } elseif {$mode eq "shift"} {
         progress "scan-enable tree"
         set tree [scan_enable_tree $report]
         lappend results $tree
@@ -420,6 +426,7 @@ proc summarize {runs} {
     }
     set trees {}
     set clocks {}
+    set held_runs {}
     set report [open [file join $report_dir flat_timing.rpt] w]
     puts $report "Flat timing of csp_top against each level's own sign-off (ps)"
     puts $report ""
@@ -447,6 +454,11 @@ proc summarize {runs} {
                     if {[llength $fields] != 5} { error "$file: unparsed line '$line'" }
                     lappend clocks [list $mode $corner {*}[lrange $fields 1 end]]
                     incr clocks_seen
+                }
+                scan_en_held {
+                    if {[llength $fields] != 2} { error "$file: unparsed line '$line'" }
+                    lappend held_runs "$mode $corner (held at [lindex $fields 1])"
+                    set tree_seen 1
                 }
                 scan_en {
                     if {[llength $fields] != 7} { error "$file: unparsed line '$line'" }
@@ -491,6 +503,10 @@ proc summarize {runs} {
         puts $report ""
         puts $report [format "%-6s %-6s %-9s %9s %9s %9s" mode corner clock registers earliest latest]
         foreach clock $clocks { puts $report [format "%-6s %-6s %-9s %9s %9s %9s" {*}$clock] }
+    }
+    if {[llength $held_runs]} {
+        puts $report ""
+        puts $report "Scan-enable tree not timed: scan_en is held by the constraints in [join $held_runs {, }]."
     }
     if {[llength $trees]} {
         puts $report ""

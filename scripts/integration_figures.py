@@ -113,17 +113,29 @@ def main():
     lines += table(["chain", "in", "out", "clock", "flops", "polarity"], rows) + [""]
 
     rows = []
+    held = []
     for corner in CORNERS:
-        for fields in tsv_lines(args.sta / f"flat_shift_{corner}.tsv", "scan_en", 7):
+        path = args.sta / f"flat_shift_{corner}.tsv"
+        if not path.is_file():
+            fail(f"{path} is missing")
+        if any(line.startswith("scan_en_held\t") for line in path.read_text().splitlines()):
+            held.append(corner)
+            continue
+        for fields in tsv_lines(path, "scan_en", 7):
             pins, earliest, latest, slew, setup, hold = fields
             rows.append([corner, pins, earliest, latest, slew, setup, hold])
-    lines += [
-        "The scan-enable tree from ``scan_en`` to the scan-enable pin of every scan flop, flat, in mode",
-        "``shift`` at the 10 ns shift period. Latency counts from the port (ps).",
-        "",
-    ]
-    lines += table(["corner", "pins", "latency min", "latency max", "worst slew", "setup slack", "hold slack"], rows)
-    lines.append("")
+    if held:
+        lines += [f"The run held ``scan_en`` in mode ``shift`` at {' and '.join(held)}, so it did not time the",
+                  "scan-enable tree there.", ""]
+    if rows:
+        lines += [
+            "The scan-enable tree from ``scan_en`` to the scan-enable pin of every scan flop, flat, in mode",
+            "``shift`` at the 10 ns shift period. Latency counts from the port (ps).",
+            "",
+        ]
+        lines += table(["corner", "pins", "latency min", "latency max", "worst slew", "setup slack", "hold slack"],
+                       rows)
+        lines.append("")
 
     # Power and drop
     # The top's run takes each partition as a macro, so its banks are eight partitions' macro power.

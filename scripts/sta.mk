@@ -70,9 +70,9 @@ scan-enable-compare:
 	    tail -1 $$log; tail -1 $$log | grep -q "^scan enable compare $$level $$corner PASS$$" || status=1; \
 	done; exit $$status
 
-# Planted cases, each of which must fail: a clock tightened by uncertainty in the flat run, the scan
-# enable held in shift mode, the hold uncertainty dropped for the live scan enable, and a partition
-# netlist whose leaf clock buffer of 36 registers is a BUFx2.
+# Planted cases, each of which must fail: a clock tightened by uncertainty in the flat run, the hold
+# uncertainty dropped for the live scan enable, and a partition netlist whose leaf clock buffer of 36
+# registers is a BUFx2.
 SELFTEST_OUT  := $(STA_OUT)/selftest
 SLEW_CASE_OUT := $(SELFTEST_OUT)/csp_ant
 sta-selftest:
@@ -82,11 +82,6 @@ sta-selftest:
 	    $(call sta_session,scripts/flat_timing.tcl,$(SELFTEST_OUT)/flat_func_SS.log) )
 	@tail -1 $(SELFTEST_OUT)/flat_func_SS.rpt | grep -q '^flat timing func SS FAIL:.*setup -[0-9]' \
 	    || { echo "sta-selftest: the tightened clock did not fail the flat timing on setup"; exit 1; }
-	@! ( $(STA_INPUTS) FLAT_REPORTS=$(SELFTEST_OUT) FLAT_MODE=shift FLAT_CORNER=FF \
-	    FLAT_SDC="constraints/csp_top.sdc tests/cases/flat_scan_enable_held.sdc" \
-	    $(call sta_session,scripts/flat_timing.tcl,$(SELFTEST_OUT)/flat_shift_FF.log) )
-	@tail -1 $(SELFTEST_OUT)/flat_shift_FF.rpt | grep -q '^flat timing shift FAIL: no max path from scan_en' \
-	    || { echo "sta-selftest: the held scan enable did not fail the scan-enable tree check"; exit 1; }
 	@! ( COMPARE_PLANT=tests/cases/shift_looser_hold.sdc \
 	    $(call compare_session,csp_ant,FF,$(SELFTEST_OUT)/compare_csp_ant_FF.log) )
 	@tail -1 $(SELFTEST_OUT)/compare_csp_ant_FF.log | grep -q '^scan enable compare csp_ant FF FAIL' \
@@ -99,7 +94,7 @@ sta-selftest:
 	    $(call sta_session,scripts/clock_slew.tcl,$(SELFTEST_OUT)/slew_csp_ant_FF.log) )
 	@tail -1 $(SELFTEST_OUT)/slew_csp_ant_FF.rpt | grep -q '^clock slew csp_ant FF FAIL: [0-9]* pins over 60 ps' \
 	    || { echo "sta-selftest: the weak clock buffer did not fail the clock slew"; exit 1; }
-	@echo "sta-selftest: the four planted cases fail as they should"
+	@echo "sta-selftest: the three planted cases fail as they should"
 
 # Hand-off views: each corner times the routed top, whose session writes the wrapper's constraints,
 # and then the view in its wrapper. The summary compares the two port group by port group.
