@@ -211,12 +211,17 @@ plan, and added findings C1 to C4. They are kept in the same form.
      - ``scan_en`` was held in both modes, so its tree from the port to
        about 47,000 scan-enable pins was timed in no mode.
      - medium
-     - ``scan_en`` is live in ``shift`` at its port budget. The flat timing
-       reports the tree's latency, slew and slack, and fails where it finds
-       no path. A comparison with the enable held shows that no other
-       endpoint gains slack.
-     - sign-off ``slack`` in both modes, the flat timing and
-       ``make scan-enable-compare`` (r16)
+     - Open at the top. The partition leaves ``scan_en`` live in ``shift``
+       at its port budget and times its 3,994 pins a copy. At the top the
+       enable's tree into the ``clk_phy`` flops takes 1.84 ns at SS from its
+       ``clk_core`` budget, over the crossings' 1176 ps bound, and sign-off
+       refused both other forms (a 10 ns maximum delay, and false setup paths
+       across the clocks), so the top holds it. Timed live outside sign-off,
+       the whole tree reaches 51,282 pins in 76 to 1,901 ps at SS with
+       +13.6 ps of hold; these figures are in the integration notes.
+     - partition sign-off ``slack`` in ``shift`` and
+       ``make scan-enable-compare``; the top's three forms and the flat tree
+       (r16)
    * - C4
      - The aged late derate lands on the capture clock of SS hold checks,
        so SS hold is checked aged where the specification asks fresh.

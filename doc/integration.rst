@@ -152,6 +152,10 @@ inversions gives its data back inverted. Each chain's ``scan_in`` and
 ``scan_en`` and ``test_mode``.
 
 ``scan_en`` fans out to every scan flop of both levels through a buffer tree.
+The block's sign-off times the partitions' part of it in mode ``shift``. The
+top's part is held there, since its tree into the ``clk_phy`` flops is
+longer than the crossings' bound, so the figures below come from a timing
+run with the enable live on both clocks.
 After the last shift edge the tester must hold ``scan_en`` stable, then drop
 it, and leave the tree's latency plus the flops' setup before the capture
 edge. The tree's latency and slack at the shift period are under Figures; one

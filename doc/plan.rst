@@ -50,9 +50,10 @@ clock         period               setup / hold unc.   domain
 
 The two clocks are asynchronous. In mode ``func`` both run at speed with
 ``scan_en`` and ``test_mode`` low. In mode ``shift`` both run at 10 ns with
-``test_mode`` high. ``scan_en`` is left live there at its port budget, so its
-tree is timed from the port to every scan-enable pin at the shift period, for
-setup and hold alike. Corners are the kit's SS (setup and hold),
+``test_mode`` high. The partition leaves ``scan_en`` live there at its port
+budget, so its tree is timed to every scan-enable pin at the shift period.
+The top holds it high, because its tree into the ``clk_phy`` flops cannot
+meet the crossings' 1176 ps bound from its ``clk_core`` budget. Corners are the kit's SS (setup and hold),
 FF (hold) and TT (power and clock slew).
 
 The industrial grade is applied by a script that reads the installed kit when

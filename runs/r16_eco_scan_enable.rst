@@ -89,7 +89,23 @@ path through the port, in each direction. Hold across the clocks was already
 false under the crossings. Timed on the second try's outputs, the flop that
 had failed now has +8,624 ps of setup and +544.6 ps of hold, and the worst
 enable hold is +17.1 ps at SS (``u_reset_ctrl.state[1]``, on ``clk_phy``).
-The sign-off's partial run on this form is recorded below.
+CI's early run of the top then refused this form:
+
+::
+
+    FAIL  exceptions   2 of 3 items passed, 105 s
+            fail paths: 2 of 11 exceptions match no path in any mode: set_false_path at constraints/csp_top.sdc:86, ...
+    FAIL  constrained  18 of 19 items passed, 105 s
+            fail crossings/shift: clk_core to clk_phy: no bound on the paths to g_lane[0].u_fifo.g_entry[0].u_gate.u_icg/SE, ...
+            note: bound a crossing with set_max_delay -ignore_clock_latency; false paths and clock groups without -allow_paths override it
+
+A crossing must keep a bound of at most 1176 ps, and the enable's tree into
+the ``clk_phy`` flops cannot meet it: the enable arrives 1.08 ns after the
+``clk_core`` edge (the mean clock arrival of 0.61 ns plus its 470 ps budget)
+and takes 0.76 ns more to the FIFO flops at SS. So the top holds ``scan_en``
+in ``shift`` again, as in r15, and finding C3 stays open at the top. The
+partition keeps its enable live. The top's partial run on the third form was
+stopped once CI had shown this; it had passed slack in every mode.
 
 ``make scan-enable-compare`` times shift mode on the sign-off outputs twice,
 with the enable live and held, and fails if any endpoint other than a
@@ -146,7 +162,9 @@ view check                       pass (below)
 
 The flat timing's summary against each level's own figures could not be
 written until the top's partial run had written its ``report.json``; the
-four sessions themselves passed. The scan-enable tree, flat, in shift mode:
+four sessions themselves passed. They ran with the second form, in which the
+enable is live at the top too, so they timed the whole scan-enable tree flat
+in shift mode:
 
 ==========  ======  =============  ============  ==========  =======  =======
 corner      pins    latency min    latency max   worst slew  setup    hold
