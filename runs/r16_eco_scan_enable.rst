@@ -133,7 +133,9 @@ CI
 stopped in the sign-off command, whose interpreter lies in a folder that only
 root can read. ``make tools-check`` now runs every tool once, so that this
 stops CI at once with the reason. As root it passed in 1,201 s, with the
-function checks of both levels and the layout checks side by side.
+function checks of both levels and the layout checks side by side. On
+2fe408e, with the top's enable held again, it passed in 1,077 s, and a flat
+timing session in shift mode at FF wrote the held enable down and passed.
 
 Own checks on the ECO layouts
 -----------------------------
