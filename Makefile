@@ -81,12 +81,14 @@ own-checks-layout: xcheck check-m7 scan-check
 	$(MAKE) -k LEVEL=csp_top check-floorplan check-final trunk-share
 
 # The flat timing and its planted cases side by side, then the clock slew, the shift mode's
-# comparison with the scan enable live and held, and the top's hand-off views against the routed top
+# comparison with the scan enable live and held, the top's scan-enable tree timed live, and the
+# top's hand-off views against the routed top
 own-checks-timing:
 	@status=0; \
 	$(MAKE) -k -j2 flat-timing sta-selftest || status=1; \
 	$(MAKE) -k clock-slew || status=1; \
 	$(MAKE) -k scan-enable-compare || status=1; \
+	$(MAKE) -k scan-enable-tree || status=1; \
 	$(MAKE) -k -j2 view-check view-selftest || status=1; exit $$status
 
 handoff-all:
@@ -109,11 +111,12 @@ xcheck:
 	@grep -q '^XCHECK FAIL' $(BUILD)/xcheck/no_reset.log || { echo "xcheck: the run without reset did not fail"; exit 1; }
 	@echo "xcheck: no control output unknown after reset; without reset the check fails as it should"
 
-# Figures of the integration notes from one whole run's outputs: RUN names the run in runs/
+# Figures of the integration notes from one whole run's outputs: RUN names the run in runs/, and
+# COMMIT the commit that it ran on, if not the present one
 integration-figures:
 	@[ -n "$(RUN)" ] || { echo "integration-figures: name the run, as RUN=rNN"; exit 1; }
-	python3 scripts/integration_figures.py --run "$(RUN)" --commit $$(git rev-parse --short HEAD) \
-	    --signoff $(SIGNOFF_OUT) --sta $(STA_OUT) --scan $(SCAN_OUT) doc/integration_figures.rst
+	python3 scripts/integration_figures.py --run "$(RUN)" --commit $(or $(COMMIT),$$(git rev-parse --short HEAD)) \
+	    --signoff $(SIGNOFF_OUT) --sta $(STA_OUT) --tree $(TREE_OUT) --scan $(SCAN_OUT) doc/integration_figures.rst
 
 # IR feed points of the top for sign-off, from its routed grid
 signoff/csp_top.bumps.toml: $(BUILD)/csp_top/6_final.def scripts/gen_bump_sources.py

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Write the figures of the integration notes from one whole run's outputs.
 
-usage: integration_figures.py --run NAME --commit HASH [--signoff DIR] [--sta DIR] [--scan DIR] OUT.rst
+usage: integration_figures.py --run NAME --commit HASH [--signoff DIR] [--sta DIR] [--tree DIR] [--scan DIR] OUT.rst
 
-Reads each level's sign-off report.json, the flat timing summaries of the own checks and the traced
+Reads each level's sign-off report.json, the flat timing summaries of the own checks, the scan-enable
+tree timed live (make scan-enable-tree) where the run's constraints hold the enable, and the traced
 scan chains. Every figure must be found: a missing file, section or line stops the script.
 """
 import argparse
@@ -62,6 +63,7 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--signoff", default="build/signoff", type=Path)
     parser.add_argument("--sta", default="build/sta", type=Path)
+    parser.add_argument("--tree", default="build/sta/tree", type=Path)
     parser.add_argument("--scan", default="build/scan", type=Path)
     parser.add_argument("out", type=Path)
     args = parser.parse_args()
@@ -112,6 +114,8 @@ def main():
     lines += ["Scan chains", "~~~~~~~~~~~", ""]
     lines += table(["chain", "in", "out", "clock", "flops", "polarity"], rows) + [""]
 
+    # Scan-enable tree: from the run's own flat timing where its constraints leave the enable live,
+    # else from the same flat timing with the enable released (make scan-enable-tree)
     rows = []
     held = []
     for corner in CORNERS:
@@ -120,13 +124,20 @@ def main():
             fail(f"{path} is missing")
         if any(line.startswith("scan_en_held\t") for line in path.read_text().splitlines()):
             held.append(corner)
-            continue
+            path = args.tree / f"flat_shift_{corner}.tsv"
+            verdicts = tsv_lines(path, "verdict", 2)
+            if verdicts != [["PASS"]]:
+                fail(f"{path}: the live scan-enable tree did not pass: {verdicts}")
         for fields in tsv_lines(path, "scan_en", 7):
             pins, earliest, latest, slew, setup, hold = fields
             rows.append([corner, pins, earliest, latest, slew, setup, hold])
     if held:
-        lines += [f"The run held ``scan_en`` in mode ``shift`` at {' and '.join(held)}, so it did not time the",
-                  "scan-enable tree there.", ""]
+        lines += [
+            f"The run's constraints hold ``scan_en`` at the top in mode ``shift`` at {' and '.join(held)}, so the",
+            "tree below comes from ``make scan-enable-tree`` on the same outputs: flat timing in mode",
+            "``shift`` with the enable released at its port budget on both clocks, outside the sign-off.",
+            "",
+        ]
     if rows:
         lines += [
             "The scan-enable tree from ``scan_en`` to the scan-enable pin of every scan flop, flat, in mode",

@@ -23,7 +23,7 @@ STA_INPUTS = PLATFORM_DIR=$(PLATFORM_DIR) STA_THREADS=$(STA_THREADS) \
 # $(call sta_session,SCRIPT,LOG): one session, whose last line is its verdict
 sta_session = $(STA_EXE) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; tail -1 $(2); exit $$status
 
-.PHONY: flat-timing clock-slew sta-selftest view-check view-selftest
+.PHONY: flat-timing clock-slew sta-selftest view-check view-selftest scan-enable-tree
 
 # Each mode and corner is one session, STA_JOBS of them at a time. A failed session leaves no result,
 # which fails the summary.
@@ -42,6 +42,25 @@ $(FLAT_SESSIONS): flat-session-%:
 	@mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
 	    ( $(STA_INPUTS) FLAT_REPORTS=$(STA_OUT) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	      $(call sta_session,scripts/flat_timing.tcl,$(STA_OUT)/flat_$${mode}_$${corner}.log) ) || true
+
+# The top's scan-enable tree, timed flat in mode shift with the enable live at its port budget
+# (tests/shift/top_live_enable.sdc). The top's own constraints hold the enable in shift, so this runs
+# outside the sign-off; its latency and slew go into the integration notes. Each corner must time
+# the tree and pass.
+TREE_OUT      := $(STA_OUT)/tree
+TREE_CORNERS  ?= SS FF
+TREE_SESSIONS := $(addprefix tree-session-,$(TREE_CORNERS))
+.PHONY: $(TREE_SESSIONS)
+scan-enable-tree:
+	@rm -rf $(TREE_OUT) && mkdir -p $(TREE_OUT)
+	@$(MAKE) --no-print-directory -k -j$(STA_JOBS) $(TREE_SESSIONS)
+
+$(TREE_SESSIONS): tree-session-%:
+	@( $(STA_INPUTS) FLAT_REPORTS=$(TREE_OUT) FLAT_MODE=shift FLAT_CORNER=$* \
+	    FLAT_SDC="constraints/csp_top.sdc tests/shift/top_live_enable.sdc" \
+	    $(call sta_session,scripts/flat_timing.tcl,$(TREE_OUT)/flat_shift_$*.log) )
+	@grep -qP '^scan_en\t' $(TREE_OUT)/flat_shift_$*.tsv \
+	    || { echo "scan-enable-tree: the tree was not timed at $*"; exit 1; }
 
 clock-slew:
 	@mkdir -p $(STA_OUT) && rm -f $(STA_OUT)/slew_*
@@ -70,9 +89,10 @@ scan-enable-compare:
 	    tail -1 $$log; tail -1 $$log | grep -q "^scan enable compare $$level $$corner PASS$$" || status=1; \
 	done; exit $$status
 
-# Planted cases, each of which must fail: a clock tightened by uncertainty in the flat run, the hold
-# uncertainty dropped for the live scan enable, and a partition netlist whose leaf clock buffer of 36
-# registers is a BUFx2.
+# Planted cases, each of which must fail: a clock tightened by uncertainty in the flat run, the top's
+# scan enable released with an input delay of nearly the shift period, so that the flat run times its
+# tree and fails it, the hold uncertainty dropped for the live scan enable, and a partition netlist
+# whose leaf clock buffer of 36 registers is a BUFx2.
 SELFTEST_OUT  := $(STA_OUT)/selftest
 SLEW_CASE_OUT := $(SELFTEST_OUT)/csp_ant
 sta-selftest:
@@ -82,6 +102,12 @@ sta-selftest:
 	    $(call sta_session,scripts/flat_timing.tcl,$(SELFTEST_OUT)/flat_func_SS.log) )
 	@tail -1 $(SELFTEST_OUT)/flat_func_SS.rpt | grep -q '^flat timing func SS FAIL:.*setup -[0-9]' \
 	    || { echo "sta-selftest: the tightened clock did not fail the flat timing on setup"; exit 1; }
+	@! ( $(STA_INPUTS) FLAT_REPORTS=$(SELFTEST_OUT) FLAT_MODE=shift FLAT_CORNER=SS \
+	    FLAT_SDC="constraints/csp_top.sdc tests/cases/flat_live_enable.sdc" \
+	    $(call sta_session,scripts/flat_timing.tcl,$(SELFTEST_OUT)/flat_shift_SS.log) )
+	@grep -q '^Scan-enable tree: [0-9]* pins' $(SELFTEST_OUT)/flat_shift_SS.rpt \
+	    && tail -1 $(SELFTEST_OUT)/flat_shift_SS.rpt | grep -q '^flat timing shift SS FAIL:.*scan-enable tree slack below zero' \
+	    || { echo "sta-selftest: the late live enable did not fail the flat timing's scan-enable tree"; exit 1; }
 	@! ( COMPARE_PLANT=tests/cases/shift_looser_hold.sdc \
 	    $(call compare_session,csp_ant,FF,$(SELFTEST_OUT)/compare_csp_ant_FF.log) )
 	@tail -1 $(SELFTEST_OUT)/compare_csp_ant_FF.log | grep -q '^scan enable compare csp_ant FF FAIL' \
@@ -94,7 +120,7 @@ sta-selftest:
 	    $(call sta_session,scripts/clock_slew.tcl,$(SELFTEST_OUT)/slew_csp_ant_FF.log) )
 	@tail -1 $(SELFTEST_OUT)/slew_csp_ant_FF.rpt | grep -q '^clock slew csp_ant FF FAIL: [0-9]* pins over 60 ps' \
 	    || { echo "sta-selftest: the weak clock buffer did not fail the clock slew"; exit 1; }
-	@echo "sta-selftest: the three planted cases fail as they should"
+	@echo "sta-selftest: the four planted cases fail as they should"
 
 # Hand-off views: each corner times the routed top, whose session writes the wrapper's constraints,
 # and then the view in its wrapper. The summary compares the two port group by port group.
