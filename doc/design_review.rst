@@ -216,12 +216,16 @@ plan, and added findings C1 to C4. They are kept in the same form.
        enable's tree into the ``clk_phy`` flops takes 1.84 ns at SS from its
        ``clk_core`` budget, over the crossings' 1176 ps bound, and sign-off
        refused both other forms (a 10 ns maximum delay, and false setup paths
-       across the clocks), so the top holds it. Timed live outside sign-off,
-       the whole tree reaches 51,282 pins in 76 to 1,901 ps at SS with
-       +13.6 ps of hold; these figures are in the integration notes.
+       across the clocks), so the top holds it. ``make scan-enable-tree``, an
+       own check of ``make signoff``, times the whole tree flat with the
+       enable live at its budget on both clocks (the third form) outside
+       sign-off, and fails on any negative slack; on the signed-off layouts it
+       reaches 51,282 pins in 76 to 1,901 ps at SS with +13.6 ps of hold
+       (+7.2 ps at FF). The flat timing's tree code fails on its planted case
+       in ``make sta-selftest``. These figures are in the integration notes.
      - partition sign-off ``slack`` in ``shift`` and
-       ``make scan-enable-compare``; the top's three forms and the flat tree
-       (r16)
+       ``make scan-enable-compare``; the top's three forms (r16);
+       ``make scan-enable-tree`` (r17)
    * - C4
      - The aged late derate lands on the capture clock of SS hold checks,
        so SS hold is checked aged where the specification asks fresh.

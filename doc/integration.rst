@@ -30,9 +30,9 @@ pin orders             ``csp_top.west.pins``, ``csp_top.east.pins``
 =====================  ========================================================
 
 The source constraints are ``constraints/csp_top.sdc`` with
-``constraints/grade.tcl``, which read the mode from ``SIGNOFF_MODE``. Until
-the design is signed off (see the README), the views come from the best
-routed database and carry its open items.
+``constraints/grade.tcl``, which read the mode from ``SIGNOFF_MODE``. The
+views of release 1.0 come from its signed-off whole run, r17 (see the README
+and the run's record, which lists each file with its size).
 
 What the views carry, and what they leave out:
 
@@ -154,8 +154,10 @@ inversions gives its data back inverted. Each chain's ``scan_in`` and
 ``scan_en`` fans out to every scan flop of both levels through a buffer tree.
 The block's sign-off times the partitions' part of it in mode ``shift``. The
 top's part is held there, since its tree into the ``clk_phy`` flops is
-longer than the crossings' bound, so the figures below come from a timing
-run with the enable live on both clocks.
+longer than the crossings' bound, so the figures below come from
+``make scan-enable-tree``: the whole tree timed flat on the sign-off's
+outputs with the enable live at its 470 ps budget on both clocks
+(``tests/shift/top_live_enable.sdc``), outside the sign-off.
 After the last shift edge the tester must hold ``scan_en`` stable, then drop
 it, and leave the tree's latency plus the flops' setup before the capture
 edge. The tree's latency and slack at the shift period are under Figures; one

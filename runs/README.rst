@@ -172,10 +172,20 @@ clock tree. The record of each run is in the file named in the first column.
    * - `r16 <r16_eco_scan_enable.rst>`_
      - 59e1dec to 1365817
      - both
-     - ECO stage at both levels (9 and 13 hold buffers); sign-off's timing checks with scan_en live in shift pass at both levels after the top's fix; own checks and the view check pass on the ECO layouts
+     - ECO stage at both levels (9 and 13 hold buffers); sign-off's timing checks with scan_en live in shift pass at the partition, and at the top each form tried was refused, so the top holds it (C3); own checks and the view check pass on the ECO layouts
      - +44.7 (ant), sign-off; +44.7 flat
      - 0
      - +9.0 (ant), sign-off, FF; +9.0 flat
      - 0
      - 0 (router, both)
+     - 23,169 (ant), 275,412 (top) die
+   * - `r17 <r17_release_1_0.rst>`_
+     - 1325202
+     - both
+     - whole run from a clean clone: SIGNOFF PASS at both levels (28 and 29 checks); release 1.0
+     - +84.2 (top), +44.7 (ant), sign-off
+     - 0
+     - +9.2 (top), +9.0 (ant), sign-off, FF
+     - 0
+     - 0 (router, both); no judged DRC marker
      - 23,169 (ant), 275,412 (top) die

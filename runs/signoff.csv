@@ -1,28 +1,28 @@
 name,figure,value
 csp_ant,bench_reply_cycles,4003
-csp_ant,cell_area_um2,4259.62
+csp_ant,cell_area_um2,4260.28
 csp_ant,core_area_um2,22514.3
 csp_ant,die_area_um2,23169.4
 csp_ant,excepted_endpoints,0
-csp_ant,exceptions,4
-csp_ant,hold_slack_ns,0.00859
+csp_ant,exceptions,3
+csp_ant,hold_slack_ns,0.009043
 csp_ant,period_ns,1.176
-csp_ant,power_mw,68.8326
+csp_ant,power_mw,68.8331
 csp_ant,setup_slack_ns,0.044655
 csp_ant,synth_cells,20837
-csp_ant,timed_endpoints,17970
-csp_ant,wire_length_um,182226
+csp_ant,timed_endpoints,21964
+csp_ant,wire_length_um,182230
 csp_top,bench_ingress_stall_cycles,0
-csp_top,cell_area_um2,13104.7
+csp_top,cell_area_um2,13167.9
 csp_top,core_area_um2,273013
 csp_top,die_area_um2,275412
 csp_top,excepted_endpoints,6142
 csp_top,exceptions,10
-csp_top,hold_slack_ns,0.008266
+csp_top,hold_slack_ns,0.009209
 csp_top,max_delays_ns,1.176
 csp_top,period_ns,1.176
-csp_top,power_mw,565.368
-csp_top,setup_slack_ns,0.06436
+csp_top,power_mw,565.433
+csp_top,setup_slack_ns,0.084229
 csp_top,synth_cells,44698
 csp_top,timed_endpoints,80741
-csp_top,wire_length_um,786763
+csp_top,wire_length_um,793535
