@@ -182,7 +182,7 @@ clock tree. The record of each run is in the file named in the first column.
    * - `r17 <r17_release_1_0.rst>`_
      - 1325202
      - both
-     - whole run from a clean clone: SIGNOFF PASS at both levels (28 and 29 checks); release 1.0
+     - whole run from a clean clone: SIGNOFF PASS at both levels (28 and 29 checks), every own check passed, make signoff: PASS; release 1.0
      - +84.2 (top), +44.7 (ant), sign-off
      - 0
      - +9.2 (top), +9.0 (ant), sign-off, FF

@@ -2,17 +2,19 @@ r17: make signoff on commit 1325202, SIGNOFF PASS at both levels, release 1.0
 ============================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
-1325202 from 03:48. It rebuilt both levels from their sources to GDS
-(with the post-route ECO stage), and the sign-off command gave SIGNOFF PASS
-at the partition and at the top:
+1325202 from 03:48 to 09:06 (5 h 18 min). It rebuilt both levels from their
+sources to GDS (with the post-route ECO stage), the sign-off command gave
+SIGNOFF PASS at the partition and at the top, every own check passed, and
+the run ended in ``make signoff: PASS``:
 
 ::
 
     SIGNOFF PASS csp_ant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS csp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: PASS
 
-The partition's sign-off took 13 minutes and the top's 4 h 23 min (04:11 to
-08:34; its routing check, tile by tile, ended last). Both DEFs came out byte for byte
+The partition's sign-off took 15 minutes (03:57 to 04:12) and the top's
+4 h 22 min (04:12 to 08:34; its routing check, tile by tile, ended last). Both DEFs came out byte for byte
 equal to those of r16, so r16's checks were on these layouts. The record
 check wrote ``runs/signoff.csv``, which is committed with this record.
 
@@ -22,19 +24,20 @@ tagged ``v1.0``, and its hand-off views are the ones that this run built.
 What was run and what was not
 -----------------------------
 
-The session that started the run had to land before the run's own timing
-checks had ended, and ``make signoff`` had not yet printed its last line
-when this record was written; its outcome is not claimed here. Of its own
-checks, the layout checks (beside the top's sign-off) and the flat timing in
-mode ``func`` had passed inside the run, and the planted cases had failed as
-they should so far. The other own checks were run on the same outputs in a
-folder of their own, from the same commit's scripts, while the run went on:
-the clock slew at every level and corner, the scan-enable comparison at
-both levels and corners, and the view check with its planted view. The
-scan-enable tree (``make scan-enable-tree``) and the flat timing's new
-planted case come from commits after 1325202; they were run on r17's
-outputs, and their scripts change nothing that the layouts or the sign-off
-read.
+Inside the run: both levels' flows and sign-off, the hand-off views, and
+every own check of that commit (layout checks beside the top's sign-off;
+flat timing, its planted cases, clock slew, scan-enable comparison, view
+check and its planted view after it). The clock slew, scan-enable comparison
+and view check were also run on the same outputs in a folder of their own
+while the run went on, and gave the same reports. Two checks come from a
+commit after 1325202 and so were not part of the run: the scan-enable tree
+(``make scan-enable-tree``) and the flat timing's planted live enable. The
+first was run on r17's outputs, the second on r15's. The commits after
+1325202 change ``Makefile`` (the own checks' order and the figures' target),
+``scripts/sta.mk``, ``scripts/integration_figures.py``, two SDC files under
+``tests/``, the documents, the pictures and this record, and
+``runs/signoff.csv`` as this run wrote it: nothing that the layouts or the
+sign-off read.
 
 Sign-off at the top
 -------------------
@@ -116,7 +119,7 @@ Own checks
 ----------
 
 ===============================  =============================================
-check                            result (r17's outputs)
+check                            result (inside r17 unless marked)
 ===============================  =============================================
 four-state reset check           pass; fails without reset (inside the run)
 reserved M7 tracks               pass on the GDS and the abstract; the planted
@@ -130,11 +133,13 @@ floorplan, Vt mix                pass; routed SLVT 3.5% of 32,083 cells
                                  scan netlist
 trunk share                      98.7% on M5/M6 (partition), 95.9% on M6/M7
                                  (top), at least 90%
-flat timing, func                pass at SS and FF (inside the run)
+flat timing                      pass in func and shift at SS and FF; setup
+                                 +44.7 ps (SS), hold +9.0 ps (FF); the planted
+                                 tight clock fails
 clock slew                       pass at SS, TT and FF at every level; worst
                                  58.2 ps (flat, SS), limit 60 ps
 scan-enable comparison           pass at both levels and corners (below)
-scan-enable tree                 pass at SS and FF (below)
+scan-enable tree                 pass at SS and FF (below; beside the run)
 view check                       below
 ===============================  =============================================
 
@@ -208,8 +213,8 @@ abstract, never ``csp_top.lef``.
 View check
 ----------
 
-``make view-check`` on these views (run on r17's outputs, from the same
-commit's scripts), worst slack in ps of each port group, mode ``func``:
+``make view-check`` on these views, worst slack in ps of each port group,
+mode ``func``:
 
 ::
 
