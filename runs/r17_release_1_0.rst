@@ -1,5 +1,5 @@
 r17: make signoff on commit 1325202, SIGNOFF PASS at both levels, release 1.0
-============================================================================
+=============================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
 1325202 from 03:48 to 09:06 (5 h 18 min). It rebuilt both levels from their
