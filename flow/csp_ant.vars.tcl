@@ -72,9 +72,12 @@ set CTS_MAX_SKEW      30
 set CTS_MAX_SLEW      60
 
 # Repair
-# Hold keeps a few picoseconds in hand, since the partition's hold reads a little worse flat.
+# Margins from the correlation of each stage's estimate with sign-off (design plan, Repair margins).
+# The kit's delay cells, barred with the other weak cells, do hold repair, where one delay cell does
+# the work of two buffers.
 set SETUP_MARGIN      10
 set HOLD_MARGIN       8
+set HOLD_CELLS        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.

@@ -59,6 +59,7 @@ set CTS_MAX_SKEW      30
 set CTS_MAX_SLEW      60
 
 # Repair
+# Margins from the correlation of each stage's estimate with sign-off (design plan, Repair margins).
 # The kit's delay cells are barred with the other weak cells, but most hold repair here is on
 # scan shift paths, where one delay cell does the work of two buffers.
 set SETUP_MARGIN      10

@@ -100,12 +100,21 @@ read_constraints
 estimate_parasitics -placement
 even_clock_tree
 
+# Scan order by clock leaf
+# FLOW_SCAN_ORDER=0 keeps the placement's order, as release 1.0 did.
+if {$SCAN_STITCHED && (![info exists ::env(FLOW_SCAN_ORDER)] || $::env(FLOW_SCAN_ORDER))} {
+    source [file join $flow_dir scan_order.tcl]
+}
+
 # Setup and hold at every corner of the stage
 # Electrical repair comes last. Timing repair runs under case analysis and left 2,000 scan enable
 # pins of the top at 227 ps.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent 30
+# FLOW_HOLD_REPAIR=0 leaves hold repair out, for the hold diagnosis of the tree as built.
+if {![info exists ::env(FLOW_HOLD_REPAIR)] || $::env(FLOW_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent 30
+}
 with_test_controls_released { repair_design }
 
 # Legalisation

@@ -18,6 +18,9 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = kit_lefs + block_lefs
 options.lefdef_config.macro_resolution_mode = 1
+# Only the LEF files named here: the reader would also take every LEF beside the DEF, such as the
+# planted cases of the M7 check or an earlier abstract.
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821

@@ -2,29 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Removes the driver of a net that feeds nothing, and goes on up through buffers and tie cells.
-proc drop_dangling {net} {
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver ""
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { incr loads }
-        }
-        if {$loads || $driver eq ""} return
-        if {![regexp {^(BUF|HB[0-9]|TIELO|TIEHI)} [[$driver getMaster] getName]]} return
-        set input [$driver findITerm A]
-        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $next
-    }
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Scan flops by clock
 set domains {}
 foreach inst [$block getInsts] {
