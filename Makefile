@@ -4,6 +4,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/sta.mk
+include scripts/margin.mk
+include scripts/hold.mk
 
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= /opt/eda/bin/python3
