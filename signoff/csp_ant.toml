@@ -37,3 +37,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 module = "csp_ant_sincos_rom"
 text = ["default: value = 13'd0;"]
 reason = "the rotator folds the 10-bit turn into a table index of 256 minus or plus an 8-bit offset, so no index above 256 reaches the quarter-wave table"
+
+# Hold-cell recovery: at most half of release 1.0's 2,672 hold cells, which with the other cells as
+# they were is 32,120 - 2,672 + 1,340 placed cells, and no more cell area than 1.0's
+[[goal]]
+figure = "placed_cells"
+max = 30788
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4260.3

@@ -81,3 +81,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Hold-cell recovery: at most half of release 1.0's 17,545 hold cells, which with the other cells as
+# they were is 83,629 - 17,545 + 8,770 placed cells, and no more cell area than 1.0's
+[[goal]]
+figure = "placed_cells"
+max = 74854
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13167.9
