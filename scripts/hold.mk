@@ -14,11 +14,11 @@ hold-diagnosis: scripts/hold_links.tcl scripts/hold_diagnosis.py
 	RESULTS_DIR=$(HOLD_DIAG)/$(LEVEL) FLOW_HOLD_REPAIR=0 FLOW_SCAN_ORDER=$(HOLD_SCAN_ORDER) FLOW_CORNERS="$(REPAIR_CORNERS)" \
 	    $(call pnr_run,flow/cts.tcl,$(HOLD_DIAG)/$(LEVEL)/logs/4_cts.log) || { tail -20 $(HOLD_DIAG)/$(LEVEL)/logs/4_cts.log; exit 1; }
 	@grep -E '^scan order' $(HOLD_DIAG)/$(LEVEL)/logs/4_cts.log || true
-	for corner in FF SS; do \
+	pids=; for corner in FF SS; do \
 	    RESULTS_DIR=$(HOLD_DIAG)/$(LEVEL) SIGNOFF_CORNER=$$corner FLOW_CORNERS=$$corner HOLD_DB=$(HOLD_DIAG)/$(LEVEL)/4_cts.odb \
 	        HOLD_PARASITICS=placement HOLD_SLACK_MAX=200 HOLD_OUT=$(HOLD_DIAG)/$(LEVEL)/links_$$corner \
-	        $(call pnr_run,scripts/hold_links.tcl,$(HOLD_DIAG)/$(LEVEL)/logs/links_$$corner.log) & \
-	done; status=0; for job in 1 2; do wait -n || status=1; done; \
+	        $(call pnr_run,scripts/hold_links.tcl,$(HOLD_DIAG)/$(LEVEL)/logs/links_$$corner.log) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	    [ $$status -eq 0 ] || { tail -5 $(HOLD_DIAG)/$(LEVEL)/logs/links_*.log; exit 1; }
 	python3 scripts/hold_diagnosis.py --level $(LEVEL) \
 	    --corner FF=$(HOLD_DIAG)/$(LEVEL)/links_FF --corner SS=$(HOLD_DIAG)/$(LEVEL)/links_SS \
