@@ -234,3 +234,20 @@ plan, and added findings C1 to C4. They are kept in the same form.
        launch clock of setup in one session; the grade table in the plan
        states it.
      - the plan's grade table
+   * - F1
+     - The README said that release 1.0 carries a tag, but the repository as
+       it landed has none.
+     - low
+     - The README and the run records name a release by its commit (1.0 is
+       1325202) and claim no tag.
+     - README, Release 1.0
+   * - F3
+     - The flow's repair margins (10 ps setup, 8 ps hold) were not derived
+       anywhere.
+     - medium
+     - Derived from the gap between each repair stage's estimate and
+       sign-off, endpoint by endpoint, on the routed layouts of release 1.0
+       (plan, Repair margins). Both margins stay: 8 ps covers the worst hold
+       gap of the endpoints that repair acts on (4.4 ps) and 10 ps the worst
+       setup gap (8.5 ps).
+     - ``make margin-correlation`` and ``make margin-selftest`` (r18)

@@ -608,6 +608,28 @@ Clock trunks run on M5 and M6 in the partition and on M6 and M7 at the top,
 at least 90% of their length. The top's tree takes each partition clock pin
 as a sink with the partition's insertion delay.
 
+Scan chains
+-----------
+
+Every register except the synchronisers' flops is a scan flop. The partition
+has four chains on ``clk_core``, cut into equal columns from the west. The
+top has six: four on ``clk_core`` that come out of ``u_ant7`` and end on top
+flops, and two on ``clk_phy``, cut into equal rows from the west edge. The
+chains are first stitched by location after global placement, so that the
+placer sees their wires.
+
+Once the clock tree exists, each chain is ordered again by clock leaf. It
+keeps its flops, its head and scan output, and its first and last flop, so the
+paths from the head and to the scan output keep their timing. The other flops
+are taken one leaf at a time, nearest first, and the leaves are walked in
+lanes of 10.8 um across the chain's strip. The clock reaches the flops of one
+leaf within 1 or 2 ps of each other, so a link inside a leaf meets hold at FF
+by about 15 ps without a cell (clock-to-output of about 31 ps against a 6 ps
+hold time and the 10 ps uncertainty). A link into another leaf can see the
+capture clock 30 to 100 ps later. In the placement's order half of the
+partition's links and two thirds of the top's change leaf, and most of those
+needed a hold cell. Ordered by leaf, one link in ten changes leaf (run r18).
+
 RTL freeze and outlines
 -----------------------
 
@@ -650,6 +672,48 @@ current through the middle of each pin rectangle. The SoC feeds each
 rail from 16 um bumps every 50 um, offset by 25 um between VDD and VSS. Each
 bank is taken at 3 mW. The 2% static IR budget per rail is split into 0.3% in
 the partition and 1.7% at the top, since the two drops add.
+
+Repair margins
+--------------
+
+Setup and hold are repaired three times: after the clock tree on the
+placement estimate, after global routing on the routes' estimate, and after
+detailed routing on the router's own extraction (the ECO stage). Each repair
+aims for 10 ps of setup slack and 8 ps of hold slack on top of the
+specification's uncertainty. The margins are there for the error of each
+estimate against sign-off, and we set them from a measurement (run r18): each
+estimate was applied to the routed layouts of release 1.0, and every
+endpoint's slack was compared with the sign-off's slack of the same endpoint
+(``make margin-correlation``). A positive gap means that the estimate is
+kinder than sign-off.
+
+An endpoint keeps a positive sign-off slack as long as its gap is smaller than
+its own slack under the estimate. The table gives the worst hold gap at FF by
+that slack, for the top and the partition.
+
+================  ===========  ===========  ===========  ===========  ===========
+estimate          8-10 ps      10-12 ps     12-15 ps     15-20 ps     20-30 ps
+================  ===========  ===========  ===========  ===========  ===========
+placement         0.3 / 0.1    2.0 / 1.6    3.9 / 3.9    5.8 / 3.8    13.0 / 11.7
+global routes     0.7 / 0.9    2.2 / 1.6    4.4 / 3.4    7.0 / 3.8    11.0 / 10.3
+extraction        0.5 / 0.8    1.5 / 1.2    1.7 / 1.5    3.8 / 2.8    4.3 / 4.9
+================  ===========  ===========  ===========  ===========  ===========
+
+In every band the worst gap stays below the band's lower edge, so no estimate
+passes an endpoint that sign-off fails. A repair leaves the endpoints that it
+pads at its margin, and up to 15 ps the worst gap of any estimate is 4.4 ps, so
+8 ps covers all three stages with 3.6 ps in hand. The larger gaps, up to 13 ps,
+are on endpoints that the estimate puts 20 ps or more above its aim, on long
+wires from input ports and partition outputs where the estimates load the wire
+about 30% more than extraction does. Repair does not act on those. After
+repair no endpoint lies below 8 ps, so this layout cannot show the gap there,
+and the margin is not taken lower.
+
+For setup every estimate is pessimistic on the endpoints within 100 ps of the
+aim, by 4 to 82 ps at the worst endpoint of each band. From 100 to 200 ps the
+worst gap is +8.5 ps (the partition's global routes), and the router's timer
+alone is up to 5.3 ps kinder than sign-off on paths from input ports. The 10 ps
+setup margin covers the larger of these with 1.5 ps in hand.
 
 Budgets
 -------

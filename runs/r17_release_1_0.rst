@@ -19,7 +19,8 @@ equal to those of r16, so r16's checks were on these layouts. The record
 check wrote ``runs/signoff.csv``, which is committed with this record.
 
 This run is the release run of version 1.0: the release is commit 1325202,
-tagged ``v1.0``, and its hand-off views are the ones that this run built.
+and its hand-off views are the ones that this run built. The release is named
+by that commit; the repository carries no tag for it.
 
 What was run and what was not
 -----------------------------
