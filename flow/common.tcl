@@ -52,7 +52,14 @@ proc read_libraries {{corners {}}} {
     }
     foreach lib [lsort -unique [concat {*}[lmap corner $corners { macro_libraries $corner }]]] { read_liberty $lib }
     set_dont_use $::DONT_USE_CELLS
+}
+
+# Hold repair with the kit's delay cells, which every other repair leaves alone: as port buffers
+# or slew buffers they only slow the paths down.
+proc repair_hold {args} {
     if {[info exists ::HOLD_CELLS]} { unset_dont_use $::HOLD_CELLS }
+    repair_timing -hold {*}$args
+    if {[info exists ::HOLD_CELLS]} { set_dont_use $::HOLD_CELLS }
 }
 
 # Same files as sign-off reads, with the same mode and corner variables.

@@ -113,7 +113,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN
 # FLOW_HOLD_REPAIR=0 leaves hold repair out, for the hold diagnosis of the tree as built.
 if {![info exists ::env(FLOW_HOLD_REPAIR)] || $::env(FLOW_HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent 30
+    repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent 30
 }
 with_test_controls_released { repair_design }
 

@@ -48,7 +48,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 with_test_controls_released { repair_design -slew_margin 10 }
 repair_timing -setup -setup_margin $SETUP_MARGIN {*}[eco_repair_options]
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent 5 {*}[eco_repair_options]
+repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent 5 {*}[eco_repair_options]
 
 # Cells added, resized or removed
 set added {}

@@ -13,7 +13,7 @@ global_route -congestion_report_file [file join $reports 5_1_congestion.rpt] -ve
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent 30
+repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent 30
 with_test_controls_released { repair_design -slew_margin 10 }
 detailed_placement
 global_route -end_incremental
