@@ -35,3 +35,20 @@ if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal sw
     error "figures: no total line in the power report"
 }
 puts [format "figures: leakage at %s %.4f mW" $::env(SIGNOFF_CORNER) [expr {$leakage * 1e3}]]
+
+# Leakage of the hold cells alone
+set names {}
+foreach inst [$block getInsts] { if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend names [$inst getName] } }
+set hold_leakage 0.0
+set counted 0
+if {[llength $names]} {
+    with_output_to_variable text { report_power -instances [get_cells $names] -digits 6 }
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(hold[0-9]+)\s*$} $line -> internal switching cell_leakage total name]} {
+            set hold_leakage [expr {$hold_leakage + $cell_leakage}]
+            incr counted
+        }
+    }
+}
+if {$counted != [llength $names]} { error "figures: the power report lists $counted of [llength $names] hold cells" }
+puts [format "figures: leakage of the hold cells at %s %.4f mW" $::env(SIGNOFF_CORNER) [expr {$hold_leakage * 1e3}]]
