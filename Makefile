@@ -11,26 +11,38 @@ SIGNOFF_JOBS ?= 8
 PYTHON_EXE   ?= /opt/eda/bin/python3
 CHECKS_OUT   := $(BUILD)/signoff-ci
 
-.PHONY: integration-figures ci ci-layout ci-function ci-flow ci-early bench-ant bench-top early-ant early-top picture xcheck check-m7
+.PHONY: integration-figures ci ci-layout ci-function ci-flow ci-early bench-ant bench-top mutants-top early-ant early-top \
+    picture xcheck check-m7
 
 # CI: the tools' presence, then side by side sign-off's lock, design, bench, coverage and mutant checks
 # at both levels, the four-state reset check, and the layout checks: the partition's flow through
 # placement with its equivalence and floorplan checks and their planted faults, then the early
 # constraint checks. The layout checks share the partition's build, so they run in order.
+# The top's mutant check is the longest part, so it has a sign-off run of its own that starts at once.
+# In one run with the top's bench and coverage checks it waited about five minutes for their two
+# builds of the bench, which hold eight jobs between them. The other parts finish well inside it, so
+# they take fewer jobs and threads.
+CI_ANT_JOBS       ?= 4
+CI_TOP_JOBS       ?= 8
+CI_LAYOUT_THREADS ?= 4
+
 ci: tools-check
-	$(MAKE) -j4 bench-ant bench-top xcheck ci-layout
+	$(MAKE) -j5 mutants-top bench-top bench-ant xcheck ci-layout
 
 ci-layout:
-	$(MAKE) ci-flow
-	$(MAKE) ci-early
+	$(MAKE) THREADS=$(CI_LAYOUT_THREADS) SIGNOFF_JOBS=$(CI_LAYOUT_THREADS) ci-flow
+	$(MAKE) THREADS=$(CI_LAYOUT_THREADS) SIGNOFF_JOBS=$(CI_LAYOUT_THREADS) ci-early
 
-ci-function: bench-ant bench-top xcheck
+ci-function: bench-ant bench-top mutants-top xcheck
 
 bench-ant:
-	signoff run signoff/csp_ant.toml --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/csp_ant -j $(SIGNOFF_JOBS)
+	signoff run signoff/csp_ant.toml --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/csp_ant -j $(CI_ANT_JOBS)
 
 bench-top:
-	signoff run signoff/csp_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS_OUT)/csp_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/csp_top.toml --only lock,design,bench,coverage --out $(CHECKS_OUT)/csp_top -j $(CI_TOP_JOBS)
+
+mutants-top:
+	signoff run signoff/csp_top.toml --only mutants --out $(CHECKS_OUT)/csp_top.mutants -j $(CI_TOP_JOBS)
 
 ci-flow:
 	$(MAKE) LEVEL=csp_ant place-ci flow-selftest
