@@ -241,6 +241,17 @@ plan, and added findings C1 to C4. They are kept in the same form.
      - The README and the run records name a release by its commit (1.0 is
        1325202) and claim no tag.
      - README, Release 1.0
+   * - F2
+     - CI took 19 min 18 s on its last measured run, at the edge of the
+       20-minute aim, so a slower machine would stop a landing.
+     - medium
+     - The top's mutant check, CI's critical path, runs in a sign-off run of
+       its own from the start instead of waiting about five minutes behind the
+       top's bench and coverage builds; the other parts take fewer jobs and
+       threads. No check was dropped. Clean clone, empty home: 1,133 s before
+       and 856 s after on a quiet machine, 1,279 s and 999 s beside a whole
+       sign-off run.
+     - ``make ci`` (r18)
    * - F3
      - The flow's repair margins (10 ps setup, 8 ps hold) were not derived
        anywhere.
@@ -248,6 +259,7 @@ plan, and added findings C1 to C4. They are kept in the same form.
      - Derived from the gap between each repair stage's estimate and
        sign-off, endpoint by endpoint, on the routed layouts of release 1.0
        (plan, Repair margins). Both margins stay: 8 ps covers the worst hold
-       gap of the endpoints that repair acts on (4.4 ps) and 10 ps the worst
-       setup gap (8.5 ps).
+       gap of the endpoints that repair acts on (4.4 ps), and 10 ps covers
+       the timer's own 5.3 ps on port paths, since every estimate is
+       pessimistic on setup near the aim.
      - ``make margin-correlation`` and ``make margin-selftest`` (r18)

@@ -710,10 +710,12 @@ repair no endpoint lies below 8 ps, so this layout cannot show the gap there,
 and the margin is not taken lower.
 
 For setup every estimate is pessimistic on the endpoints within 100 ps of the
-aim, by 4 to 82 ps at the worst endpoint of each band. From 100 to 200 ps the
-worst gap is +8.5 ps (the partition's global routes), and the router's timer
-alone is up to 5.3 ps kinder than sign-off on paths from input ports. The 10 ps
-setup margin covers the larger of these with 1.5 ps in hand.
+aim, by 4 to 82 ps at the worst endpoint of each band. Kinder gaps, up to
++8.5 ps, appear only 100 ps or more above the aim, where they cost nothing.
+What does reach the aim is the router's timer itself: with the sign-off's own
+parasitics it is up to 5.3 ps kinder than sign-off on paths from input ports.
+The 10 ps setup margin covers that and leaves 4.7 ps for what changes after a
+stage, which a measurement on the final layout cannot show.
 
 Budgets
 -------
