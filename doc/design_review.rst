@@ -250,7 +250,7 @@ plan, and added findings C1 to C4. They are kept in the same form.
        top's bench and coverage builds; the other parts take fewer jobs and
        threads. No check was dropped. Clean clone, empty home: 1,133 s before
        and 856 s after on a quiet machine, 1,279 s and 999 s beside a whole
-       sign-off run.
+       sign-off run, and 807 s on the commit that records r18.
      - ``make ci`` (r18)
    * - F3
      - The flow's repair margins (10 ps setup, 8 ps hold) were not derived

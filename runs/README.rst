@@ -189,3 +189,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0 (router, both); no judged DRC marker
      - 23,169 (ant), 275,412 (top) die
+   * - `r18 <r18_hold_recovery.rst>`_
+     - 52ae644 to d4109e9
+     - both
+     - hold diagnosis of 1.0, scan order by clock leaf, delay cells in hold repair alone at both levels, margins derived; layouts through ECO with 982 and 4,704 hold cells when delay cells served every repair, 1,111 and 5,067 in the final build (1.0: 2,672 and 17,545); partition sign-off passes all but record, top's in part; not a release run
+     - +45.6 (ant), +90.2 (top), sign-off
+     - 0
+     - +8.8 (ant, shift), +10.1 (top), sign-off, FF
+     - 0
+     - 0 (router, both); no judged DRC marker (top)
+     - 23,169 (ant), 275,412 (top) die
