@@ -186,8 +186,9 @@ worst hold at sign-off (ps)      +9.2            +10.1           +9.0           
 wire length, so this figure sums the routed wires of the database; the same sum
 on 1.0's top gives 794,249 um against the sign-off's 793,535 um.
 
-(2) From the power check's table by instance, since the partial run had not
-written its report: the top's own cells (14.66 mW, 1.0 14.77 mW) and eight
+(2) Summed from the power check's table by instance before the partial run
+had written its report, and equal to its figures (564.96 and 0.1200 mW): the
+top's own cells (14.66 mW, 1.0 14.77 mW) and eight
 partitions at their own run's 68.79 mW. The same sums on 1.0's table give its
 reported 565.4 mW and 0.1172 mW.
 
@@ -231,8 +232,7 @@ run, with delay cells as port buffers, it came to +5.1 ps at FF; here it is
 
 Top, in part (``signoff run signoff/csp_top.toml --only`` with every check
 but the bench-level ones, which CI runs and which this job does not touch,
-and routing, levels, ir and record). The checks that finished by the time of
-this record:
+and routing, levels, ir and record):
 
 ::
 
@@ -248,15 +248,18 @@ this record:
     PASS  slack        36 of 36 items passed
     PASS  grid         7 of 7 items passed
     PASS  drc          3 of 3 items passed
+    PASS  exceptions, constrained, clocks (16 of 16), sdc (23 of 23), macros
+    ERROR goals        3 of 4 items passed
+            error bench_ingress_stall_cycles: this run measured no figure bench_ingress_stall_cycles; ...
+    SIGNOFF FAIL csp_top (not signed off): 21 passed; failed: goals; not run: design, bench, coverage, mutants, frozen, routing, antenna, ir, rebuilt, levels, faults, record
 
 Worst slack from its timing tables: setup +90.2 ps (func, SS; shift +196.3 ps),
-hold +10.1 ps (FF, both modes). Still running when this record was written:
-macros, clocks, sdc, constrained, exceptions and goals, which wait on one
-timing audit session at SS that had run for over an hour. Not run: routing
-(about four hours on the top), ir and levels (which read the partition's run
-from the same folder, and were left for the release run) and record. So the
-top's goals were not judged by the sign-off; by the hold figures its placed
-cells (71,558) and cell area (12,385.2 um2) lie within them.
+hold +10.1 ps (FF, both modes). The goals check failed only on the ingress
+stall goal, a figure of the bench check that this run left out (CI's bench
+check measures it, 0 cycles); the other three, the new placed-cell and
+cell-area goals among them, passed (71,558 cells, 12,385.2 um2). Not run:
+routing (about four hours on the top), ir and levels, left for the release run,
+and record. Power 564.96 mW, leakage 0.1200 mW, as the table above has them.
 
 Own checks on the new layouts (``make own-checks-layout``), all passed: the
 four-state reset check, the M7 check with its planted cases, the scan shift
@@ -267,10 +270,9 @@ broken copy fails), the floorplan checks, the Vt mix (SLVT 4.2% at both levels;
 95.9%). On the sign-off outputs, the four flat timing sessions passed (func SS
 setup +45.6 ps, FF hold +9.7 ps; shift SS +196.3 ps setup) and the clock slew
 passed at every corner, worst 58.6 ps at the top's SS (limit 60 ps; 1.0 had
-58.2 ps). The flat timing's summary stopped with "no sign-off report", because
-the top's partial run had not written its report when it ran; its sessions
-are the check's substance, but the summary itself is listed as not passed. The
-scan-enable checks and the view check were not run.
+58.2 ps). The flat timing's first summary stopped with "no sign-off report"
+while the top's run was still going; run again after it, ``make flat-timing``
+passed. The scan-enable checks and the view check were not run.
 
 Open
 ----
