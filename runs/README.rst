@@ -199,3 +199,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0 (router, both); no judged DRC marker (top)
      - 23,169 (ant), 275,412 (top) die
+   * - `r19 <r19_release_1_1.rst>`_
+     - 86dd497
+     - both
+     - whole run from a clean clone: SIGNOFF PASS at both levels (28 and 29 checks), make signoff: FAIL on the top's scan-enable tree with the enable live (hold -7.9 ps FF, -16.4 ps SS at two SE pins) and on the flat timing's planted late enable, which stopped on the script's count check; release 1.1 not made; layouts byte-equal to r18's final build; release 1.0 rebuilt from 1325202 beside it, byte-equal to r17's
+     - +90.2 (top), +45.6 (ant), sign-off
+     - 0
+     - +10.1 (top), +8.8 (ant, shift), sign-off, FF
+     - 0
+     - 0 (router, both); no judged DRC marker
+     - 23,169 (ant), 275,412 (top) die
