@@ -223,9 +223,13 @@ plan, and added findings C1 to C4. They are kept in the same form.
        reaches 51,282 pins in 76 to 1,901 ps at SS with +13.6 ps of hold
        (+7.2 ps at FF). The flat timing's tree code fails on its planted case
        in ``make sta-selftest``. These figures are in the integration notes.
+       On the layouts of the 1.1 candidate (r19) the same check fails: two top
+       scan-enable pins miss hold by 7.9 ps at FF and 16.4 ps at SS, since no
+       flow stage repairs hold with the enable live; and the planted case
+       stopped on the script's count check before the tree. Both are open.
      - partition sign-off ``slack`` in ``shift`` and
        ``make scan-enable-compare``; the top's three forms (r16);
-       ``make scan-enable-tree`` (r17)
+       ``make scan-enable-tree`` (r17, r19)
    * - C4
      - The aged late derate lands on the capture clock of SS hold checks,
        so SS hold is checked aged where the specification asks fresh.
