@@ -219,7 +219,10 @@ scan-enable pins. At FF the worst is ``u_reset_ctrl.state[1]`` on
 ``clk_phy``: the enable reaches its SE pin through one buffer at 145.2 ps,
 and its capture clock arrives at 139.8 ps, so with the 10 ps uncertainty and
 3.3 ps hold time it misses by 7.9 ps. At SS it is ``u_dispatch.stage_tag[123]``
-on ``clk_core``. In 1.0 the same tree had +7.2 ps at FF and +13.6 ps at SS.
+on ``clk_core``. In 1.0 the same tree had +7.2 ps at FF and +13.6 ps at SS, and its worst end
+at FF was ``u_dispatch.stage_tag[123]`` too (from the tree's report on r17's
+outputs, which holds only the worst paths, so 1.0's slack at
+``u_reset_ctrl.state[1]`` is not known).
 Every partition endpoint meets hold in these sessions (worst +9.7 ps at FF,
 +27.3 ps at SS).
 
