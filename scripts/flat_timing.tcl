@@ -137,7 +137,9 @@ proc setup_check {report} {
 }
 
 # Worst slack and failing endpoints at the top and inside the partitions, as
-# {level {slack pin failing}}
+# {level {slack pin failing}}. An endpoint fails as the timer counts it (sta::endpoint_violation_count):
+# with its slack below zero by more than the timer's tolerance of 1 fs, so that a slack of -0.9 fs,
+# which the timer takes as zero, is not counted here either.
 proc level_slacks {side} {
     set property [dict get {max slack_max min slack_min} $side]
     set levels [dict create top {{} {} 0} partitions {{} {} 0}]
@@ -147,7 +149,7 @@ proc level_slacks {side} {
         set name [get_full_name $pin]
         set level [expr {[regexp {^u_ant[0-7]/} $name] ? "partitions" : "top"}]
         lassign [dict get $levels $level] worst at failing
-        if {$slack < 0} { incr failing }
+        if {[sta::time_ui_sta $slack] < -1e-15} { incr failing }
         if {$worst eq "" || $slack < $worst} { lassign [list $slack $name] worst at }
         dict set levels $level [list $worst $at $failing]
     }
