@@ -82,6 +82,32 @@ proc read_constraints {{corners {}}} {
     source [file join $::platform_dir setRC.tcl]
 }
 
+# Scan enable live in shift mode
+# The top's constraints hold its scan enable in shift mode, so neither sign-off nor a stage's usual
+# scenes time the enable's tree into the scan-enable pins. Where the level names the enable's live
+# budget (SCAN_ENABLE_LIVE_SDC, the form in which the tree is timed flat outside sign-off), this adds
+# a scene of mode shift with the enable live at each corner and returns their names, so that a repair
+# gives those pins the flow's hold margin like every other endpoint. With early 0 the files named in
+# SCAN_ENABLE_EARLY_SDC are left out, for the correlation that derives them.
+proc live_enable_scenes {{early 1}} {
+    if {![info exists ::SCAN_ENABLE_LIVE_SDC]} { return {} }
+    set files {}
+    foreach file $::SCAN_ENABLE_LIVE_SDC {
+        if {!$early && [info exists ::SCAN_ENABLE_EARLY_SDC] && $file in $::SCAN_ENABLE_EARLY_SDC} continue
+        lappend files $file
+    }
+    set scenes {}
+    set ::SIGNOFF_MODE shift
+    foreach corner [stage_corners] {
+        set ::SIGNOFF_CORNER $corner
+        foreach sdc [concat $::SDC_FILES $files] { read_sdc -mode shift_$corner $sdc }
+        define_scene shift_$corner -mode shift_$corner -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
+        lappend scenes shift_$corner
+    }
+    unset ::SIGNOFF_MODE
+    return $scenes
+}
+
 # Port buffering and repair leave nets under case analysis alone, so the test controls are released
 # for them in every mode, which gives the scan enable its buffer tree within the limits, and held
 # at their values again afterwards.

@@ -65,6 +65,14 @@ set CTS_MAX_SLEW      60
 set SETUP_MARGIN      10
 set HOLD_MARGIN       8
 set HOLD_CELLS        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The scan enable's live budget in shift mode, which the ECO stage repairs hold against (flow/eco.tcl),
+# and how much earlier the enable arrives there than in the flow's own view, per corner: the largest
+# amount by which the flow's hold slack at a scan-enable pin exceeded the flat timing's on the routed
+# layout of run r19, over the pins whose flat slack was under 60 ps (30.3 ps at SS, 18.6 ps at FF;
+# design plan, Repair margins)
+set SCAN_ENABLE_EARLY_SDC [list flow/csp_top_scan_enable_early.sdc]
+set SCAN_ENABLE_LIVE_SDC [list tests/shift/top_live_enable.sdc {*}$SCAN_ENABLE_EARLY_SDC]
+set SCAN_ENABLE_EARLY     {SS 31 FF 19}
 
 # Scan
 # Synchroniser flops (stage1, stage2 of every synchroniser) stay plain and out of the chains.

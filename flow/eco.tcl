@@ -6,7 +6,10 @@ set reports [file join $results_dir reports]
 file mkdir $reports
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_CLK_ROUTING_LAYER
 
-# Slack and limits of the loaded layout, per corner
+# Scan enable live in shift mode (common.tcl, live_enable_scenes)
+set live_scenes [live_enable_scenes]
+
+# Slack and limits of the loaded layout, per corner; the live-enable scenes give their worst group.
 proc eco_figures {} {
     set figures {}
     foreach corner [stage_corners] {
@@ -15,6 +18,12 @@ proc eco_figures {} {
             if {![regexp {clk_core\s+(-?[0-9.]+)} $text -> slack]} { error "eco: no $kind slack at $corner" }
             dict set figures "$corner $kind" $slack
         }
+    }
+    foreach scene $::live_scenes {
+        with_output_to_variable text { report_checks -path_delay min -scene $scene -format slack_only -digits 1 }
+        set slacks [lmap {match slack} [regexp -all -line -inline {^clk_\w+\s+(-?[0-9.]+)$} $text] { set slack }]
+        if {![llength $slacks]} { error "eco: no hold slack in scene $scene" }
+        dict set figures "$scene hold" [tcl::mathfunc::min {*}$slacks]
     }
     with_test_controls_released {
         with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }

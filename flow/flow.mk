@@ -31,6 +31,8 @@ export PARTITION_LEF := $(abspath $(BUILD)/csp_ant/csp_ant.lef)
 export PARTITION_LIB := $(abspath $(BUILD)/csp_ant/csp_ant_$(SIGNOFF_CORNER).lib)
 GDS_EXTRA_LEFS := $(PARTITION_LEF)
 GDS_EXTRA_FILES := $(abspath $(BUILD)/csp_ant/6_final.gds)
+# The scan enable's live budget in shift mode, which the top's ECO repairs hold against
+ECO_SDC := tests/shift/top_live_enable.sdc flow/csp_top_scan_enable_early.sdc
 else
 FLOORPLAN_TCL := flow/floorplan_ant.tcl
 endif
@@ -111,7 +113,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamped,flow/detail_rout
 	@grep -E '^(tns|worst slack|corner|drc)' $(LOGS)/5_2_route.log
 
 # Post-route ECO: repair on the extracted parasitics, the changes routed incrementally
-$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(call stamped,flow/eco.tcl flow/timing.tcl $(FLOW_COMMON))
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_2_route.odb $(call stamped,flow/eco.tcl flow/timing.tcl $(FLOW_COMMON) $(ECO_SDC))
 	FLOW_CORNERS="$(REPAIR_CORNERS)" $(call pnr_run,flow/eco.tcl,$(LOGS)/5_3_eco.log) || { tail -20 $(LOGS)/5_3_eco.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAIL)' $(LOGS)/5_3_eco.log
 	@grep -E '^(eco:|drc)' $(LOGS)/5_3_eco.log | grep -v -E '^eco: (added|resized) '
