@@ -95,14 +95,15 @@ own-checks-layout: xcheck check-m7 scan-check
 	$(MAKE) -k LEVEL=csp_top check-floorplan check-final trunk-share
 
 # The flat timing and its planted cases side by side, then the clock slew, the shift mode's
-# comparison with the scan enable live and held, the top's scan-enable tree timed live, and the
-# top's hand-off views against the routed top
+# comparison with the scan enable live and held, the top's scan-enable tree timed live, the flow's
+# view of that tree against the flat one, and the top's hand-off views against the routed top
 own-checks-timing:
 	@status=0; \
 	$(MAKE) -k -j2 flat-timing sta-selftest || status=1; \
 	$(MAKE) -k clock-slew || status=1; \
 	$(MAKE) -k scan-enable-compare || status=1; \
 	$(MAKE) -k scan-enable-tree || status=1; \
+	$(MAKE) -k scan-enable-correlation || status=1; \
 	$(MAKE) -k -j2 view-check view-selftest || status=1; exit $$status
 
 handoff-all:

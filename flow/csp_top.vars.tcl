@@ -69,7 +69,7 @@ set HOLD_CELLS        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # and how much earlier the enable arrives there than in the flow's own view, per corner: the largest
 # amount by which the flow's hold slack at a scan-enable pin exceeded the flat timing's on the routed
 # layout of run r19, over the pins whose flat slack was under 60 ps (30.3 ps at SS, 18.6 ps at FF;
-# design plan, Repair margins)
+# design plan, Repair margins; make scan-enable-correlation checks the gap that remains)
 set SCAN_ENABLE_EARLY_SDC [list flow/csp_top_scan_enable_early.sdc]
 set SCAN_ENABLE_LIVE_SDC [list tests/shift/top_live_enable.sdc {*}$SCAN_ENABLE_EARLY_SDC]
 set SCAN_ENABLE_EARLY     {SS 31 FF 19}

@@ -5,5 +5,5 @@
 # enable's early arrival on clk_core moves earlier by that measured gap at the corner
 # (SCAN_ENABLE_EARLY, in ps, set in flow/csp_top.vars.tcl), so that the flow's hold repair on the
 # scan-enable pins sees what the flat timing sees. clk_phy reaches no partition and keeps its form.
-set early [dict get $::SCAN_ENABLE_EARLY [grade_setting SIGNOFF_CORNER]]
-set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$early}] -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-[dict get $::SCAN_ENABLE_EARLY [grade_setting SIGNOFF_CORNER]]}] \
+    -add_delay [get_ports scan_en]

@@ -170,8 +170,10 @@ proc worst_paths {report side count} {
 }
 
 # Scan-enable tree in shift mode, from the port to every scan-enable pin: its latency after the
-# port's own arrival, the worst slew at its pins, and setup and hold slack at the shift period
-proc scan_enable_tree {report} {
+# port's own arrival, the worst slew at its pins, and setup and hold slack at the shift period. Each
+# pin's hold slack goes to pins_file, and each clock's mean arrival over all registers and over the
+# top's alone to the report, for the flow's correlation (make scan-enable-correlation).
+proc scan_enable_tree {report pins_file} {
     set port [get_ports scan_en]
     set start [sta::get_port_pin $port]
     set pins {}
@@ -198,6 +200,27 @@ proc scan_enable_tree {report} {
         set arrival [ps_of [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] max]
         if {$last eq "" || $arrival > $last} { set last $arrival }
         set slew [expr {max($slew, [ps_of [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] max])}]
+    }
+    set channel [open $pins_file.part w]
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        set slack [expr {[string is double -strict $slack] && $slack < 1e20 ? [format %.4f [ps_of $slack {} min]] : "-"}]
+        puts $channel "[get_full_name $pin]\t$slack"
+    }
+    close $channel
+    file rename -force $pins_file.part $pins_file
+    foreach clock {clk_core clk_phy} {
+        lassign [::clock_arrival::measure $clock] name arrivals means
+        set all {}
+        set top {}
+        dict for {pin corners} $arrivals {
+            set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+            lappend all $time
+            if {![regexp {^u_ant[0-7]/} [get_full_name $pin]]} { lappend top $time }
+        }
+        if {![llength $top]} { error "clock $clock reaches no register of the top" }
+        puts $report [format "Clock %s mean arrival: %.1f ps over all %d registers, %.1f ps over the top's %d" $clock \
+            [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $all] [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [llength $top]]
     }
     set line [list scan_en [llength $pins] [format %.1f [expr {$first - $early}]] [format %.1f [expr {$last - $late}]] \
         [format %.1f $slew] {*}$slacks]
@@ -376,7 +399,7 @@ proc time_run {mode corner} {
         lappend results [list scan_en_held $held]
     } elseif {$mode eq "shift"} {
         progress "scan-enable tree"
-        set tree [scan_enable_tree $report]
+        set tree [scan_enable_tree $report [file join $report_dir $name.scan_enable.tsv]]
         lappend results $tree
         if {[lindex $tree 5] < 0 || [lindex $tree 6] < 0} { lappend failures "scan-enable tree slack below zero" }
     }

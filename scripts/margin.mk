@@ -68,3 +68,33 @@ margin-selftest:
 	    || { echo "margin-selftest: the cut session table was not caught"; cat $(CORRELATION_CASES)/cut_session.log; exit 1; }
 	@cat $(CORRELATION_CASES)/cut_signoff.log $(CORRELATION_CASES)/cut_session.log
 	@echo "margin-selftest: both planted cases fail as they should"
+
+# The flow's hold slack at the top's scan-enable pins, in the ECO stage's live-enable scenes with the
+# router's extraction, against the flat timing of the enable's tree on the same layout (the tables
+# of make scan-enable-tree, run first on that layout's sign-off outputs). One session leaves out the
+# flow's early arrival on clk_core, whose worst gap SCAN_ENABLE_EARLY must cover, and one keeps it,
+# whose worst gap must stay within the flow's hold margin. Then the planted case, which must fail:
+# the table without the early arrival checked against the margin.
+SE_CORRELATION_OUT      := $(BUILD)/margin/scan_enable
+SE_CORRELATION_SESSIONS := se-correlation-session-0 se-correlation-session-1
+SE_HOLD_MARGIN          := $(shell sed -n 's/^set HOLD_MARGIN[[:space:]]*//p' flow/csp_top.vars.tcl)
+.PHONY: scan-enable-correlation $(SE_CORRELATION_SESSIONS)
+
+scan-enable-correlation:
+	@rm -rf $(SE_CORRELATION_OUT) && mkdir -p $(SE_CORRELATION_OUT)
+	@$(MAKE) --no-print-directory -k -j$(CORRELATION_JOBS) LEVEL=csp_top $(SE_CORRELATION_SESSIONS)
+	@$(PYTHON_EXE) scripts/scan_enable_correlation.py --flat $(TREE_OUT) --sessions $(SE_CORRELATION_OUT) \
+	    --margin $(SE_HOLD_MARGIN) --report $(SE_CORRELATION_OUT)/scan_enable_correlation.rpt
+	@! $(PYTHON_EXE) scripts/scan_enable_correlation.py --flat $(TREE_OUT) --sessions $(SE_CORRELATION_OUT) \
+	    --margin $(SE_HOLD_MARGIN) --checked 0 --report $(SE_CORRELATION_OUT)/planted.rpt > $(SE_CORRELATION_OUT)/planted.log
+	@tail -1 $(SE_CORRELATION_OUT)/planted.rpt | grep -q '^scan-enable correlation FAIL: .*kinder than the flat timing' \
+	    || { echo "scan-enable-correlation: the table without the early arrival did not fail"; exit 1; }
+	@echo "scan-enable-correlation: the planted case fails as it should"
+
+$(SE_CORRELATION_SESSIONS): THREADS = $(CORRELATION_THREADS)
+$(SE_CORRELATION_SESSIONS): se-correlation-session-%:
+	@log=$(SE_CORRELATION_OUT)/early$*.log; \
+	FLOW_CORNERS="$(REPAIR_CORNERS)" SE_CORRELATION_EARLY=$* SE_CORRELATION_TSV=$(abspath $(SE_CORRELATION_OUT))/early$* \
+	    $(call pnr_run,scripts/scan_enable_correlation.tcl,$$log) || { tail -5 $$log; exit 1; }; \
+	! grep -E '$(PNR_LOG_FAIL)' $$log || exit 1; \
+	grep '^scan-enable correlation:' $$log
