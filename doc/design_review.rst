@@ -223,13 +223,21 @@ plan, and added findings C1 to C4. They are kept in the same form.
        reaches 51,282 pins in 76 to 1,901 ps at SS with +13.6 ps of hold
        (+7.2 ps at FF). The flat timing's tree code fails on its planted case
        in ``make sta-selftest``. These figures are in the integration notes.
-       On the layouts of the 1.1 candidate (r19) the same check fails: two top
-       scan-enable pins miss hold by 7.9 ps at FF and 16.4 ps at SS, since no
-       flow stage repairs hold with the enable live; and the planted case
-       stopped on the script's count check before the tree. Both are open.
+       On the layouts of the 1.1 candidate (r19) the same check failed: two top
+       scan-enable pins missed hold by 7.9 ps at FF and 16.4 ps at SS, since no
+       flow stage repaired hold with the enable live; and the planted case
+       stopped on the script's count check before the tree. Since r20 the ECO
+       stage repairs hold in ``shift`` scenes with the enable live, its early
+       arrival on ``clk_core`` moved by the measured gap between the flow's
+       mean clock arrival (top registers only) and the flat one (plan, Repair
+       margins), and ``make scan-enable-correlation`` checks that gap; the
+       count check counts as the timer does (1 fs tolerance). On r20's layouts
+       the tree passes with +11.3 ps of hold at SS and +11.9 ps at FF, and the
+       planted case fails on the tree. Closed once a whole run passes.
      - partition sign-off ``slack`` in ``shift`` and
        ``make scan-enable-compare``; the top's three forms (r16);
-       ``make scan-enable-tree`` (r17, r19)
+       ``make scan-enable-tree`` (r17, r19, r20);
+       ``make scan-enable-correlation`` (r20)
    * - C4
      - The aged late derate lands on the capture clock of SS hold checks,
        so SS hold is checked aged where the specification asks fresh.

@@ -157,7 +157,9 @@ top's part is held there, since its tree into the ``clk_phy`` flops is
 longer than the crossings' bound, so the figures below come from
 ``make scan-enable-tree``: the whole tree timed flat on the sign-off's
 outputs with the enable live at its 470 ps budget on both clocks
-(``tests/shift/top_live_enable.sdc``), outside the sign-off.
+(``tests/shift/top_live_enable.sdc``), outside the sign-off. The layout
+flow's last repair times the top's part in the same form, so hold at its
+scan-enable pins is repaired there (design plan, Repair margins).
 After the last shift edge the tester must hold ``scan_en`` stable, then drop
 it, and leave the tree's latency plus the flops' setup before the capture
 edge. The tree's latency and slack at the shift period are under Figures; one

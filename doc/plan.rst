@@ -717,6 +717,31 @@ parasitics it is up to 5.3 ps kinder than sign-off on paths from input ports.
 The 10 ps setup margin covers that and leaves 4.7 ps for what changes after a
 stage, which a measurement on the final layout cannot show.
 
+The scan enable's tree into the scan-enable pins is timed in none of these
+repairs' scenes, since mode ``func`` holds ``scan_en`` at 0 and the top's
+sign-off holds it at 1 in ``shift`` (design review C3); ``make
+scan-enable-tree`` times it flat with the enable live at its port budget. The
+ECO stage therefore adds a scene of mode ``shift`` at each corner with the
+enable live in the same form, so that hold at those pins is repaired with the
+same 8 ps margin. Its one correction is for the flow's view of the
+partitions, which it sees as hard macros: the port budget counts from the mean
+``clk_core`` arrival, which the flow takes over the top's 15,418 registers and
+the flat timing over all 47,466, and the clock reaches the partitions'
+registers earlier. On the routed layouts of run r20 the flat mean comes
+28.9 ps earlier at SS (544.5 against 573.5 ps) and 14.6 ps earlier at FF
+(``clk_phy`` reaches no partition, so its mean is the same in both).
+``make scan-enable-correlation`` compares the two, pin by pin: without a
+correction the flow's hold slack at a scan-enable pin exceeds the flat
+timing's by up to 30.5 ps at SS (17 pins under 60 ps of flat slack) and
+18.7 ps at FF (98 pins). The ECO's scenes therefore move the enable's early
+arrival on ``clk_core`` 31 ps earlier at SS and 19 ps at FF
+(``SCAN_ENABLE_EARLY``, first taken from the same comparison on r19's layouts,
+30.3 and 18.6 ps), and with it the gap lies between -1.4 and +1.2 ps at SS
+and -1.4 and +0.6 ps at FF; the check fails if it exceeds the 8 ps margin.
+The figures hold for this clock tree; a new tree needs the measurement
+again, and ``make scan-enable-tree`` fails in any case if the repair falls
+short.
+
 Budgets
 -------
 
