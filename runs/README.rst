@@ -209,3 +209,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0 (router, both); no judged DRC marker
      - 23,169 (ant), 275,412 (top) die
+   * - `r20 <r20_scan_enable_repair.rst>`_
+     - b3a5ceb to 7fc2db7
+     - top (partition as r19)
+     - top rebuilt through ECO with hold repair at the scan-enable pins in live-enable shift scenes (4 ECO cells, 2 of them on the two pins that failed in r19); sign-off command on the top only as far as parasitics; the flat scan-enable tree passes (+11.3 SS, +11.9 FF), the planted late enable fails on the tree, make scan-enable-correlation passes; not a release run
+     - +87.3 (top), flow after ECO
+     - 0
+     - +8.6 (top), flow after ECO, FF; +11.3 / +11.9 scan-enable tree, flat
+     - 0
+     - 0 (router)
+     - 275,412 (top) die
