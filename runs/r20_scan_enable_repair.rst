@@ -105,6 +105,11 @@ SS       -16.4 ps      +11.3 ps      86.4 to 1,934.7 ps   83.4 ps
 FF       -7.9 ps       +11.9 ps      43.0 to 952.5 ps     51.2 ps
 =======  ============  ============  ===================  =================
 
+``make hold-figures`` on the top gives 5,069 hold cells of 338.34 um2 (r19:
+5,067 of 338.20 um2; target at most 8,770), 71,560 standard cells of
+12,385.33 um2 (r19: 71,558, 12,385.19 um2) and 0.9493 mW of leakage at SS,
+as in r19.
+
 The worst SS pin is now ``u_dispatch.stage_tag[118]/SE``. Release 1.0 had
 +13.6 ps (SS) and +7.2 ps (FF) with no repair of these pins; its margin was
 not designed, and r19's clock tree and enable buffers simply left two pins
