@@ -136,6 +136,13 @@ partition's are r19's, whose layout is the same):
 * ``make clock-slew``: passed; worst 58.6 ps at SS (limit 60 ps).
 * ``make scan-enable-tree`` and ``make scan-enable-correlation``: above.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 7fc2db7 with an empty home passed in
+13 min 22 s (83 min of processor time), with the machine otherwise idle for
+all but its first few minutes.
+
 Not run
 -------
 
