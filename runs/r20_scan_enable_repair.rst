@@ -5,10 +5,10 @@ Run r19 (``runs/r19_release_1_1.rst``) ended in ``make signoff: FAIL`` on two
 own checks. This run finds the cause of each, mends it (commits b3a5ceb,
 1ad20a2, 2d16648), rebuilds the layouts and reruns the two checks and the
 others that read the top's routed layout. It is a verification run, not a
-sign-off: the sign-off command ran on the top only as far as its
-``parasitics`` check (``--only parasitics``), for the routed netlist and the
-SPEF that the own timing checks read, and its verdict on that partial run is
-no sign-off. Release 1.1 still needs a whole run.
+sign-off: the sign-off command ran on the top only in part, first its
+``parasitics`` check (``--only parasitics``) for the routed netlist and the
+SPEF that the own timing checks read, then four more checks (below); a
+partial run is no sign-off. Release 1.1 still needs a whole run.
 
 Build: a copy of r19's build folder, rebuilt with ``make layouts`` at each
 step. The partition's DEF, netlist, abstract and timing views came out byte
@@ -136,6 +136,25 @@ partition's are r19's, whose layout is the same):
 * ``make clock-slew``: passed; worst 58.6 ps at SS (limit 60 ps).
 * ``make scan-enable-tree`` and ``make scan-enable-correlation``: above.
 
+Partial sign-off of the top
+---------------------------
+
+``signoff run signoff/csp_top.toml --only slack,electrical,drc,lvs`` on r20's
+top (a partial run, so no sign-off):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 3447 s
+    PASS  slack        36 of 36 items passed, 3456 s
+    PASS  lvs          7 of 7 items passed, 3797 s
+    PASS  drc          3 of 3 items passed, 5788 s
+    figures: period_ns=1.176 setup_slack_ns=0.090215 hold_slack_ns=0.010077
+
+Setup +90.2 ps (``func`` SS) and hold +10.1 ps (FF) are r19's figures; the
+two delay cells on the enable's branches, which ``shift`` holds constant at
+sign-off, change no timed path. The drc check ran on 570 of the die's 2,850
+windows, as in r19.
+
 CI
 --
 
@@ -146,7 +165,8 @@ all but its first few minutes.
 Not run
 -------
 
-* The sign-off command beyond ``parasitics`` on the top, and on the
+* The sign-off command's other checks on the top (beyond ``parasitics``,
+  ``slack``, ``electrical``, ``drc`` and ``lvs``), and the command on the
   partition, whose layout is r19's. The whole run ``make signoff
   SIGNOFF_FLAGS=--record`` of a clean clone of the release commit is next; it
   takes about 5.2 hours and did not fit the rest of this session.
