@@ -21,7 +21,7 @@ port               width  dir  meaning
 ``ing_tone``       96     in   lane ``i`` is ``[12i+11:12i]``: signed tone index
 ``ing_tag``        128    in   lane ``i`` is ``[16i+15:16i]``: station-stream tag; ``0xFFFF`` on lane 0 marks configuration
 ``ing_last``       8      in   last beat of a reply or of a configuration packet
-=================  =====  ===========================================================
+=================  =====  ===  ===========================================================
 
 Weight engine, east edge, on ``clk_core``.
 
@@ -36,7 +36,7 @@ port               width  dir  meaning
 ``we_egr_data``    224    out  lane ``i`` is ``[28i+27:28i]``: 14-bit I in the upper half, 14-bit Q in the lower
 ``we_egr_stale``   1      out  the beat's data is not a current estimate
 ``we_egr_last``    1      out  last beat of the response
-=================  =====  ===========================================================
+=================  =====  ===  ===========================================================
 
 Clocks, resets and test, west edge.
 
@@ -51,7 +51,7 @@ port               width  dir  meaning
 ``test_mode``      1      in   bypasses the reset synchronisers; low in functional mode
 ``scan_in``        6      in   chains 0-3 on ``clk_core``, 4-5 on ``clk_phy``
 ``scan_out``       6      out  chain outputs
-=================  =====  ===========================================================
+=================  =====  ===  ===========================================================
 
 Transfers
 ---------
@@ -136,15 +136,17 @@ code    name      N    header ``[15:0]``   arguments
                                            ``[31:24]`` lane mask
 ======  ========  ===  ==================  ================================================
 
-The header's ``[31:24]`` is the code and ``[23:16]`` is ``N``. The packet's
+The header's ``[31:24]`` is the code and ``[23:16]`` is ``N``. Argument bits
+that the table does not name are ignored. The packet's
 final word (the header when ``N`` is 0, else argument ``N``) must carry
 ``ing_last``. A packet is malformed when its code is unknown, when ``N`` differs from the table, when
 ``ing_last`` comes before the header and ``N`` words, or when the word after
 the last argument lacks ``ing_last``. It is cut when a beat with another tag
-arrives on lane 0 before its end, or when a reset flushes lane 0. A packet is well formed only with exactly ``1 + N`` words and ``ing_last`` on
-its final word alone. A malformed or cut packet has no effect at all; the decoder then ignores words up to and
+arrives on lane 0 before its end, or when ``rst_phy_n`` alone flushes lane 0. A packet is well formed only with exactly ``1 + N`` words and ``ing_last`` on
+its final word alone. A malformed or cut packet has no effect at all. The decoder then ignores words up to and
 including the next one with ``ing_last`` (when the faulty word carries it,
-the packet ends there). An INJECT whose lane mask is zero does nothing. Packet words need not be back to
+the packet ends there). A core reset is not a cut. It restarts the decoder,
+as described under `Resets`_. An INJECT whose lane mask is zero does nothing. Packet words need not be back to
 back.
 
 After a core reset the table is empty, the gains for ages 0 to 7 are 32, 64,
@@ -158,10 +160,14 @@ Effects:
   tag is ``0xFFFF``, when the tag is already open or draining, or when all
   slots are open. When every slot is taken but one is draining, the OPEN waits
   for that slot, at most 80 ``clk_core`` cycles.
-* **CLOSE** ends the entry: its replies in progress are cut and not
-  reported, a response for it in progress ends with one more beat (data zero,
-  stale, last) after the beats already read, and its slot is free 64
-  ``clk_core`` cycles later. A CLOSE of a tag that is not open does nothing.
+* **CLOSE** ends the entry. Its replies in progress are cut and not
+  reported, and its slot is free 64 ``clk_core`` cycles later. A response for
+  it in progress delivers the beats of every word that was read from the
+  banks before the CLOSE, as they were read, and then ends with one more beat
+  (data zero, stale, last). Words are read ahead into the egress FIFO, which
+  holds up to 16 beats. A response whose every word had been read before the
+  CLOSE ends as usual, with no extra beat. A CLOSE of a tag that is not open
+  does nothing.
 * **TICK** starts a sounding round: every open entry ages by one round and
   its prediction advances by its rates.
 * **GAINS** and **LOOP** apply from the next prediction written, that is the
@@ -172,6 +178,9 @@ Effects:
   error is corrected on every later read; a double error makes the word's
   two groups fresh for the next update (gain 1.0, no correlation) and stale
   with zero data on readout. An INJECT for a tag that is not open does nothing.
+  The injection belongs to the slot and word. It stays armed across CLOSE and
+  OPEN until that word's next write, a new INJECT for that lane, or a core
+  reset.
 
 Where requests meet
 -------------------
@@ -183,10 +192,14 @@ table change against replies            A packet that changes the table or the p
                                         CLOSE, TICK) is in force for every reply whose first beat
                                         arrives at least 64 ``clk_phy`` cycles after the packet's last
                                         word. The MAC leaves that gap. A reply that starts inside it is matched
-against the old or the new state, lane by lane. A TICK also waits for a round
-decision that is in progress, so it is in force only for replies that also
-start at least 256 ``clk_phy`` cycles after the last reply of the previous
-round closed on every lane.
+                                        against the old or the new state, lane by lane. A TICK also waits for a round
+                                        decision that is in progress, so it is in force only for replies that also
+                                        start at least 256 ``clk_phy`` cycles after the last reply of the previous
+                                        round closed on every lane.
+                                        A reply whose tag is opened while it arrives is matched beat by
+                                        beat. Its beats after the change are dropped, or stored as a
+                                        reply of their own that starts with the first of them. The MAC
+                                        therefore opens a tag only while no reply of it is arriving.
 lanes in different rounds               When the eight lanes report one round of an entry with different
                                         round numbers, every lane's copy of the slot is made fresh, so
                                         its beats are stale until a reply rewrites it. The prediction is
@@ -222,14 +235,20 @@ with both clocks running.
 of the pin, and beats accepted before that, the one accepted at the edge where
 ``ing_ready`` falls included, but not yet taken by dispatch are discarded. Every lane's reply in progress is cut, and the rest of
 it is dropped up to its end (a beat with ``last``, a new tag or a tone index
-that does not rise). A configuration packet in progress on lane 0 is dropped.
+that does not rise). A configuration packet in progress on lane 0 is cut (see
+`Configuration packets`_).
 The table, the predictions, the banks and any response in progress are kept.
 
 **rst_core_n alone.** ``ing_ready`` falls as above, the FIFOs are flushed, and
 then the whole core domain resets: the table is empty, the loop settings and
 gains return to their reset values, every bank is fresh with extent 0, and any
 response in progress is abandoned without a last beat. ``we_req_ready`` and
-``we_egr_valid`` are low from the core reset until after the release.
+``we_egr_valid`` are low from at most 11 ``clk_core`` cycles after the pin
+until after the release. A request accepted before then is abandoned with its
+response. A core reset also restarts the configuration decoder, which takes
+the next lane-0 configuration word as a header. After a core reset the MAC
+therefore starts with a new packet, and sends no remaining word of a packet
+that the reset cut.
 
 **Both.** As ``rst_core_n`` alone.
 

@@ -137,6 +137,17 @@ With this order no pointer changes on one side while the other side reads it,
 and no Gray word is sampled across a reset jump. What each reset does, seen at
 the ports, is in the interface document.
 
+From the ``rst_core_n`` pin to the weight engine's ports, the core reset
+passes two ``clk_phy`` synchroniser stages, the write side's state and
+``stopped`` registers, two ``clk_core`` stages and the first register that
+``core_rst`` clears. A synchroniser's first flop samples a change up to one
+cycle after it, and the output follows one cycle later, or two when that flop
+goes metastable. Each synchroniser therefore takes up to three cycles of its
+clock, and the whole path up to 5 ``clk_phy`` plus 4 ``clk_core`` cycles
+(7.81 + 4.70 = 12.5 ns, or 10.6 ``clk_core`` periods). ``we_req_ready`` and
+``we_egr_valid`` are thus low from the 11th ``clk_core`` edge after the pin
+at the latest, or the 9th when no sample is metastable.
+
 Number formats
 --------------
 
@@ -419,7 +430,11 @@ Configuration decoder
 Lane 0 beats whose tag is ``0xFFFF`` are configuration words. The decoder
 checks each packet's opcode and length and acts only on a whole, well-formed
 packet (see the interface document). A command waits while the table is busy, and the decoder goes on taking
-words into its four-word buffer. Lane 0's read side is held only when that
+words into its four-word buffer. A packet that ``rst_phy_n`` alone cuts
+reaches the decoder as a cut mark on the next configuration word, and the
+decoder drops the packet and skips up to and including the next word with
+``last``. A core reset instead empties the buffer and returns the parser to
+its idle state, so the next configuration word is taken as a header. Lane 0's read side is held only when that
 buffer fills, for example with further packets behind an OPEN that waits up
 to 80 ``clk_core`` cycles for a draining slot.
 
@@ -439,12 +454,25 @@ alone), dispatch sends ``tone_cut`` on every lane with an open reply and then
 drops that lane's beats until the reply's end shows: a beat with ``last``
 (dropped), or a beat whose tag differs or whose tone index does not rise
 (which opens a new reply as usual), or a configuration beat on lane 0. The reply is thus reported as cut and its
-remainder is not stored.
+remainder is not stored. A configuration packet open on lane 0 gets a cut
+mark for the decoder in the same way. A core reset clears the framing state
+and marks nothing, so after it the remainder of a reply is framed as a new
+reply.
 
 Each partition's tone bus passes two registers in the top, the second next to
 the partition, and the same number on every lane, so that a command reaches
 all partitions in the same cycle. A command is placed on the bus behind every
 beat that was matched against the table before the command's change.
+
+An OPEN that acts while a reply of its tag arrives splits the reply where the
+match result changes. The beats before the change are unknown and stored
+nowhere. The first beat after it opens a known reply, and it reaches the
+partition one cycle ahead of the OPEN command, or with it when one empty
+cycle precedes it on the lane. The command then aborts that reply, and its
+later beats are dropped. Only when the lane has two or more empty cycles at
+the change does the command arrive first, and the later beats are then stored
+as a reply of their own. Which of the two happens depends on timing, so the
+MAC opens a tag only while no reply of it is arriving.
 
 Entry table
 ~~~~~~~~~~~

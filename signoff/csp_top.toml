@@ -64,7 +64,7 @@ reason = "the asynchronous core reset pin into the reset request synchronisers o
 scheme = "qualified"
 from = ["g_lane[*].u_fifo.g_entry[*].stored"]
 to = ["u_dispatch.stage_data", "u_dispatch.stage_last", "u_dispatch.stage_tag", "u_dispatch.stage_tone"]
-reason = "FIFO words, written a cycle before the write pointer moves and read only once the synchronised pointer shows them"
+reason = "FIFO words, loaded on the same clk_phy edge as the write pointer. The word path is bounded to 1176 ps, and the first clk_core edge that uses a word comes two synchroniser stages after the pointer, more than two clk_core periods after the load"
 
 [[macro]]
 name = "fakeram_256x64"
