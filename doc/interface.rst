@@ -69,14 +69,23 @@ or end together. Each lane accepts up to one beat per ``clk_phy`` cycle, and ``i
 high in sustained traffic. It is low only during and just after a reset (see `Resets`_), and on lane 0
 while the configuration decoder is full. The decoder buffers four words and
 hands each packet to the table as a command. The table takes a command in 3
-``clk_core`` cycles, a TICK in 3 + ``STREAMS`` cycles once the tracker has
-finished a round decision in progress (up to about 130 cycles), and an OPEN
-that waits for a draining slot in up to 80 cycles. While a command waits, the
-decoder keeps taking words, and lane 0 is held only once two or more
-configuration words are queued behind the waiting command. A single packet
-therefore never holds lane 0, and neither do packets whose headers are at
-least 160 ``clk_phy`` cycles apart; the MAC spaces its packets that far during
-sounding.
+``clk_core`` cycles, and an OPEN that waits for a draining slot in up to 80
+cycles. A TICK takes 3 + ``STREAMS`` cycles once the tracker has decided the
+entries of the round before it. These are the entries whose reports have
+reached the tracker when the TICK reaches the table, or reach it within the
+next 24 ``clk_core`` cycles, which covers every reply whose last beat came
+before the TICK's word. Reports that arrive later belong to the round that the
+TICK starts and do not hold it. The tracker decides one entry every 18
+``clk_core`` cycles, and the last of a round's ``N`` entries at most about 18
+``N`` + 50 cycles after their reports are in, so a TICK waits at most about
+18 ``N`` + 75 cycles. A TICK that comes at least 256 ``clk_phy`` cycles after the last
+reply of the previous round closed on every lane finds every decision made
+and does not wait. While a command waits, the decoder keeps taking words, and
+lane 0 is held only once two or more configuration words are queued behind the
+waiting command. A single packet therefore never holds lane 0, and neither do
+packets whose headers are at least 160 ``clk_phy`` cycles apart when each TICK
+keeps the 256 cycles after the previous round. The MAC spaces its packets
+that far during sounding.
 
 A reply ends as *cut* rather than complete when the next beat on its lane has
 a different tag or a tone index that does not rise, when a configuration beat
@@ -192,10 +201,11 @@ table change against replies            A packet that changes the table or the p
                                         CLOSE, TICK) is in force for every reply whose first beat
                                         arrives at least 64 ``clk_phy`` cycles after the packet's last
                                         word. The MAC leaves that gap. A reply that starts inside it is matched
-                                        against the old or the new state, lane by lane. A TICK also waits for a round
-                                        decision that is in progress, so it is in force only for replies that also
-                                        start at least 256 ``clk_phy`` cycles after the last reply of the previous
-                                        round closed on every lane.
+                                        against the old or the new state, lane by lane. A TICK also waits for the
+                                        round decisions of the previous round (see `Ingress`_). It is in force, with
+                                        every one of them in the prediction, for replies that also start at least
+                                        256 ``clk_phy`` cycles after the last reply of the previous round closed on
+                                        every lane.
                                         A reply whose tag is opened while it arrives is matched beat by
                                         beat. Its beats after the change are dropped, or stored as a
                                         reply of their own that starts with the first of them. The MAC

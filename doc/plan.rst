@@ -530,12 +530,41 @@ The collection then starts empty. Only a decision, an OPEN or CLOSE of the
 entry and a core reset empty it; a tick does not, so a round that some lanes
 missed usually ends as "a round differed". A round update sends CONTEXT with
 the gain for age 0. Every report of an open entry raises its
-``extent_max``, whether the round is used or not. Decisions run one entry at a
-time, lowest slot first, and a tick waits until the tracker is idle. A report that arrives for an entry whose round is complete but not yet
+``extent_max``, whether the round is used or not. Decisions are issued one entry at a
+time, lowest slot first, one every 18 cycles (below). A report that arrives for an entry whose round is complete but not yet
 decided waits in the partition's input register and counts towards the next
 round. A further report from that partition while one waits is dropped, which
-needs two closes on one lane within one decision. Skipping a weak round, rather than zeroing
-the loop, keeps the prediction in the phase reference of the stored estimate.
+needs two closes on one lane within one decision.
+
+**Ticks.** A TICK must act on predictions that hold every decision of the
+round before it, yet must not wait for the reports of the round that it
+starts. When a TICK reaches the sequencer, the tracker notes the entries that
+are complete, whose sums are being added or whose reports wait in the input
+registers. Dispatch marks each reply end on a lane, and a partition's report
+reaches the tracker exactly 20 cycles after its reply's last beat leaves
+dispatch, so for 24 cycles after the last such mark the tracker goes on
+adding entries whose reports come in. The TICK then waits until each noted
+entry is decided, closed or dropped, and those entries are issued ahead of
+any others. Reports of the next round cannot come in that window, because its
+replies start at least 64 ``clk_phy`` (85 ``clk_core``) cycles after the
+TICK's word.
+
+With 12 entries whose replies all end together, the reports are in about 40
+cycles after the last beat at the pins. The first pick follows about 13
+cycles later, its sum enters the CORDIC within 7 more, its context is written
+46 cycles after that, and each further decision 18 cycles later, so the
+twelfth is written at most about 18 x 12 + 50 = 266 cycles after the reports,
+at about 306 cycles. The MAC's 256 ``clk_phy`` cycles (340 ``clk_core``
+cycles) to the TICK therefore find every decision made, and a TICK that comes
+right after the round still acts by about 321 cycles, before replies 256
+``clk_phy`` cycles after the round can start. Such an early TICK waits up to
+18 ``N`` + 75 cycles (about 290 with 12 entries), and the packets behind it
+wait as long. An OPEN 160
+``clk_phy`` cycles behind it still acts before its own 64-cycle gap ends, but
+lane 0 can then be held for a while, so the lane-0 rule of the interface
+assumes TICKs at the 256-cycle distance. Decisions keep up with replies of 14 beats
+or more on every lane (18 ``clk_core`` cycles each), so in sustained traffic
+a TICK waits only for the window and one or two decisions.
 
 **Errors.** ``L = (LR, LI)``, ``U = (UR, UI)``, and ``L + U`` is summed
 modulo 2^40, for the floor test as well::
@@ -543,7 +572,22 @@ modulo 2^40, for the floor test as well::
     e_phase = angle(L + U)
     e_slope = angle(U) - angle(L)      (0 when L or U is zero)
 
-as signed 24-bit turns, from one iterative CORDIC used three times.
+as signed 24-bit turns, from one pipelined CORDIC used three times.
+
+**Decision timing.** The CORDIC works in slots of six cycles. A vector is
+normalised in its first slot, and four stages of six iterations, one
+iteration a cycle, follow in the next four, so an angle comes out 30 cycles
+after its vector was loaded and a new vector can enter every slot. A decision
+loads the sum, the lower and the upper vector in three consecutive slots, and
+the next decision's sum follows in the slot after, so decisions leave every
+18 cycles and two are in the CORDIC at once. The loop arithmetic takes two
+more cycles, and the sequencer takes the result within 4 + ``STREAMS``
+cycles, before the next result can come, so one result register is enough.
+From the pick to the context write a decision takes at most about 55 cycles.
+A decision for an entry that closes on the way is dropped at the end. A slot
+closed and opened again cannot be in flight once more by then, because its
+new round needs a reply that starts at least 64 ``clk_phy`` cycles after the
+OPEN.
 
 **CORDIC.** For a vector ``(X, Y)`` of 40-bit values:
 

@@ -21,7 +21,8 @@ module csp_entry_table #(
   output logic                 cfg_ready,
 
   // Tracker
-  input  logic                 tracker_busy,
+  output logic                 tick_arrived,
+  input  logic                 tick_owed,
   input  logic                 round_valid,
   input  logic                 round_refresh,
   input  logic [3:0]           round_slot,
@@ -383,6 +384,22 @@ module csp_entry_table #(
   // Sequencer
   //--------------------------------------------------------------------------
 
+  // A TICK is shown to the tracker once, as it reaches the sequencer, and
+  // waits for the round decisions that the tracker owes it
+  logic tick_noted;
+
+  assign tick_arrived = cfg_valid && (cfg_op == CFG_TICK) && !tick_noted;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      tick_noted <= 1'b0;
+    end else if (cfg_ready) begin
+      tick_noted <= 1'b0;
+    end else if (tick_arrived) begin
+      tick_noted <= 1'b1;
+    end
+  end
+
   logic [7:0]  next_valid;
   logic [2:0]  next_op;
   logic [3:0]  next_slot;
@@ -406,7 +423,7 @@ module csp_entry_table #(
       SEQ_IDLE: begin
         if (round_valid) begin
           sequencer_next = SEQ_ROUND;
-        end else if (cfg_valid && !((cfg_op == CFG_TICK) && tracker_busy)) begin
+        end else if (cfg_valid && !((cfg_op == CFG_TICK) && tick_owed)) begin
           sequencer_next = SEQ_LOOKUP;
         end
       end

@@ -169,7 +169,8 @@ module csp_top #(
   // Entry table, sequencer and tracker
   //--------------------------------------------------------------------------
 
-  logic                 tracker_busy;
+  logic                 tick_arrived;
+  logic                 tick_owed;
   logic                 round_valid;
   logic                 round_refresh;
   logic [3:0]           round_slot;
@@ -209,7 +210,8 @@ module csp_top #(
     .cfg_arg0         (cfg_arg0),
     .cfg_arg1         (cfg_arg1),
     .cfg_ready        (cfg_ready),
-    .tracker_busy     (tracker_busy),
+    .tick_arrived     (tick_arrived),
+    .tick_owed        (tick_owed),
     .round_valid      (round_valid),
     .round_refresh    (round_refresh),
     .round_slot       (round_slot),
@@ -264,7 +266,9 @@ module csp_top #(
     .round_phase_rate (round_phase_rate),
     .round_slope_rate (round_slope_rate),
     .round_ready      (round_ready),
-    .busy             (tracker_busy)
+    .reply_end        (lane_valid & lane_last & lane_known),
+    .tick_arrived     (tick_arrived),
+    .tick_owed        (tick_owed)
   );
 
   //--------------------------------------------------------------------------

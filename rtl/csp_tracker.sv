@@ -4,8 +4,9 @@
 // a cycle: a header stage checks the entry and records which partitions reported,
 // and four field stages then add the sums into the entry's collection one field
 // after the other, each field before the partition's next report can replace it.
-// One engine decides the rounds of complete entries in slot order, runs the
-// CORDIC for the loop errors and hands REFRESH or the loop deltas to the sequencer.
+// The engine issues the decisions of complete entries in slot order, three
+// vectors each through a pipelined CORDIC, and hands REFRESH or the loop deltas
+// to the sequencer.
 module csp_tracker #(
   parameter int STREAMS = 8
 ) (
@@ -42,7 +43,10 @@ module csp_tracker #(
   output logic [23:0]            round_slope_rate,
   input  logic                   round_ready,
 
-  output logic                   busy
+  // TICK, and the replies that dispatch ends on each lane
+  input  logic [7:0]             reply_end,
+  input  logic                   tick_arrived,
+  output logic                   tick_owed
 );
 
   localparam int PARTITIONS = 8;
@@ -317,81 +321,192 @@ module csp_tracker #(
   // Round engine
   //--------------------------------------------------------------------------
 
-  typedef enum logic [3:0] {
-    ENGINE_IDLE,
-    ENGINE_CLASSIFY,
-    ENGINE_FLOOR,
-    ENGINE_WEIGH,
-    ENGINE_RUN_SUM,
-    ENGINE_RUN_LOWER,
-    ENGINE_RUN_UPPER,
-    ENGINE_SHIFT,
-    ENGINE_REQUEST
-  } engine_t;
+  // A decision sends three vectors through the CORDIC in consecutive slots: the
+  // sum of both halves for the phase error, then the lower and the upper half
+  // for the slope error. The next decision follows in the slot after, so the
+  // CORDIC holds up to two decisions, and results come back in issue order.
+  typedef enum logic [1:0] {
+    KIND_SUM,
+    KIND_LOWER,
+    KIND_UPPER
+  } kind_t;
 
-  engine_t     engine;
-  logic [INDEX_BITS-1:0] engine_slot;
-  logic        engine_release;
-  logic [39:0] vec_x;
-  logic [39:0] vec_y;
-  logic        cordic_start;
-  logic        cordic_done;
-  logic [23:0] cordic_angle;
-  logic [23:0] error_phase;
-  logic [23:0] error_slope;
-  logic [23:0] angle_lower;
-  logic        lower_zero;
-  logic        upper_zero;
-  logic        below_floor;
+  // CORDIC tag: flag for the sum is REFRESH and for a half that it is zero,
+  // and zero marks a result without loop update (fresh loop or weak vector)
+  typedef struct packed {
+    kind_t      kind;
+    logic [3:0] slot;
+    logic       flag;
+    logic       zero;
+  } vector_tag_t;
 
-  // Lowest complete entry
-  logic       pick_valid;
+  typedef enum logic [2:0] {
+    ISSUE_IDLE,
+    ISSUE_CLASSIFY,
+    ISSUE_SUM,
+    ISSUE_LOWER,
+    ISSUE_UPPER
+  } issue_t;
+
+  issue_t                issue;
+  logic [INDEX_BITS-1:0] issue_slot;
+  logic [STREAMS-1:0]    inflight;
+  logic [STREAMS-1:0]    owed;
+  logic [STREAMS-1:0]    release_mask;
+  logic                  slot_end;
+  logic                  vec_valid;
+  kind_t                 vec_kind;
+  logic [3:0]            vec_slot;
+  logic                  vec_refresh;
+  logic                  vec_fresh;
+  logic [39:0]           vec_x;
+  logic [39:0]           vec_y;
+  vector_tag_t           vec_tag;
+  logic                  cordic_done;
+  logic [23:0]           cordic_angle;
+  vector_tag_t           done_tag;
+
+  // Lowest complete entry, among those that a waiting TICK needs if any
+  logic [STREAMS-1:0]    candidate;
+  logic [STREAMS-1:0]    candidate_owed;
+  logic [STREAMS-1:0]    choice;
+  logic                  pick_valid;
   logic [INDEX_BITS-1:0] pick_slot;
+
+  assign candidate = complete & entry_open & ~adding & ~inflight;
+  assign candidate_owed = candidate & owed;
+  assign choice = (|candidate_owed) ? candidate_owed : candidate;
 
   always_comb begin
     pick_valid = 1'b0;
     pick_slot = '0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
-      if (complete[s] && entry_open[s] && !adding[s]) begin
+      if (choice[s]) begin
         pick_valid = 1'b1;
         pick_slot = INDEX_BITS'(s);
       end
     end
   end
 
-  // Collection of the entry in the engine
-  logic [39:0] engine_lower_real;
-  logic [39:0] engine_lower_imag;
-  logic [39:0] engine_upper_real;
-  logic [39:0] engine_upper_imag;
-  logic        engine_abort;
-
-  logic        engine_differs;
-  logic        engine_skip;
-  logic        engine_loop_fresh;
+  // Collection of the entry being issued
+  logic [39:0] issue_lower_real;
+  logic [39:0] issue_lower_imag;
+  logic [39:0] issue_upper_real;
+  logic [39:0] issue_upper_imag;
+  logic        issue_differs;
+  logic        issue_skip;
+  logic        issue_loop_fresh;
+  logic        issue_open;
 
   always_comb begin
-    engine_lower_real = '0;
-    engine_lower_imag = '0;
-    engine_upper_real = '0;
-    engine_upper_imag = '0;
-    engine_differs = 1'b0;
-    engine_skip = 1'b0;
-    engine_loop_fresh = 1'b0;
+    issue_lower_real = '0;
+    issue_lower_imag = '0;
+    issue_upper_real = '0;
+    issue_upper_imag = '0;
+    issue_differs = 1'b0;
+    issue_skip = 1'b0;
+    issue_loop_fresh = 1'b0;
+    issue_open = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
-      if (engine_slot == INDEX_BITS'(s)) begin
-        engine_lower_real = collection[s][0];
-        engine_lower_imag = collection[s][1];
-        engine_upper_real = collection[s][2];
-        engine_upper_imag = collection[s][3];
-        engine_differs = round_differs[s];
-        engine_skip = any_cut[s] || repeated[s];
-        engine_loop_fresh = entry_loop_fresh[s];
+      if (issue_slot == INDEX_BITS'(s)) begin
+        issue_lower_real = collection[s][0];
+        issue_lower_imag = collection[s][1];
+        issue_upper_real = collection[s][2];
+        issue_upper_imag = collection[s][3];
+        issue_differs = round_differs[s];
+        issue_skip = any_cut[s] || repeated[s];
+        issue_loop_fresh = entry_loop_fresh[s];
+        issue_open = entry_open[s];
       end
     end
   end
 
-  assign engine_abort = (engine != ENGINE_IDLE) && !slot_flag(entry_open, 4'(engine_slot));
+  // A round with a cut or repeated report is dropped without a result
+  logic issue_drop;
+
+  assign issue_drop = (issue == ISSUE_CLASSIFY) && issue_open && !issue_differs && issue_skip;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      issue <= ISSUE_IDLE;
+    end else if ((issue != ISSUE_IDLE) && !issue_open) begin
+      issue <= ISSUE_IDLE;
+    end else begin
+      case (issue)
+        ISSUE_IDLE: begin
+          if (pick_valid) begin
+            issue <= ISSUE_CLASSIFY;
+          end
+        end
+
+        ISSUE_CLASSIFY: begin
+          issue <= issue_drop ? ISSUE_IDLE : ISSUE_SUM;
+        end
+
+        ISSUE_SUM: begin
+          if (slot_end) begin
+            issue <= ISSUE_LOWER;
+          end
+        end
+
+        ISSUE_LOWER: begin
+          if (slot_end) begin
+            issue <= ISSUE_UPPER;
+          end
+        end
+
+        ISSUE_UPPER: begin
+          if (slot_end) begin
+            issue <= ISSUE_IDLE;
+          end
+        end
+
+        default: issue <= ISSUE_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (issue == ISSUE_IDLE) begin
+      issue_slot <= pick_slot;
+    end
+  end
+
+  // Vector for the CORDIC, loaded at a slot end and held through the next slot
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      vec_valid <= 1'b0;
+    end else if (slot_end) begin
+      vec_valid <= issue_open && ((issue == ISSUE_SUM) || (issue == ISSUE_LOWER) || (issue == ISSUE_UPPER));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (slot_end) begin
+      vec_slot <= 4'(issue_slot);
+      vec_refresh <= issue_differs;
+      vec_fresh <= issue_loop_fresh;
+      case (issue)
+        ISSUE_LOWER: begin
+          vec_kind <= KIND_LOWER;
+          vec_x <= issue_lower_real;
+          vec_y <= issue_lower_imag;
+        end
+
+        ISSUE_UPPER: begin
+          vec_kind <= KIND_UPPER;
+          vec_x <= issue_upper_real;
+          vec_y <= issue_upper_imag;
+        end
+
+        default: begin
+          vec_kind <= KIND_SUM;
+          vec_x <= issue_lower_real + issue_upper_real;
+          vec_y <= issue_lower_imag + issue_upper_imag;
+        end
+      endcase
+    end
+  end
 
   // Floor test on the summed vector: |v| <= floor * 2^16
   logic [39:0] floor_scaled;
@@ -399,166 +514,132 @@ module csp_tracker #(
   logic [39:0] magnitude_y;
   logic        weak_x;
   logic        weak_y;
+  logic        vec_zero;
 
   assign floor_scaled = {8'd0, corr_floor, 16'd0};
   assign magnitude_x = vec_x[39] ? ~vec_x : vec_x;
   assign magnitude_y = vec_y[39] ? ~vec_y : vec_y;
   assign weak_x = vec_x[39] ? (magnitude_x < floor_scaled) : (magnitude_x <= floor_scaled);
   assign weak_y = vec_y[39] ? (magnitude_y < floor_scaled) : (magnitude_y <= floor_scaled);
+  assign vec_zero = (vec_x == 40'd0) && (vec_y == 40'd0);
 
-  csp_cordic u_cordic (
-    .clk   (clk_core),
-    .rst   (core_rst),
-    .start (cordic_start),
-    .vec_x (vec_x),
-    .vec_y (vec_y),
-    .done  (cordic_done),
-    .angle (cordic_angle)
+  // The CORDIC takes the tag at the end of the slot, after these tests
+  assign vec_tag.kind = vec_kind;
+  assign vec_tag.slot = vec_slot;
+  assign vec_tag.flag = (vec_kind == KIND_SUM) ? vec_refresh : vec_zero;
+  assign vec_tag.zero = vec_fresh || (weak_x && weak_y);
+
+  csp_cordic #(
+    .TAG_BITS ($bits(vector_tag_t))
+  ) u_cordic (
+    .clk       (clk_core),
+    .rst       (core_rst),
+    .scan_en   (scan_en),
+    .slot_end  (slot_end),
+    .vec_valid (vec_valid),
+    .vec_x     (vec_x),
+    .vec_y     (vec_y),
+    .vec_tag   (vec_tag),
+    .done      (cordic_done),
+    .angle     (cordic_angle),
+    .done_tag  (done_tag)
   );
+
+  // Results, in the order sum, lower, upper of each decision
+  logic [23:0] error_phase;
+  logic [23:0] error_slope;
+  logic [23:0] angle_lower;
+  logic        lower_zero;
+  logic        result_refresh;
+  logic        result_zero;
+  logic        finish;
+  logic [3:0]  finish_slot;
+  logic        finish_live;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      engine <= ENGINE_IDLE;
-      cordic_start <= 1'b0;
-      round_valid <= 1'b0;
+      finish <= 1'b0;
     end else begin
-      cordic_start <= 1'b0;
-      if (engine_abort) begin
-        engine <= ENGINE_IDLE;
-        round_valid <= 1'b0;
-      end else begin
-        case (engine)
-          ENGINE_IDLE: begin
-            if (pick_valid) begin
-              engine <= ENGINE_CLASSIFY;
-            end
-          end
-
-          ENGINE_CLASSIFY: begin
-            if (engine_differs) begin
-              engine <= ENGINE_REQUEST;
-              round_valid <= 1'b1;
-            end else if (engine_skip) begin
-              engine <= ENGINE_IDLE;
-            end else if (engine_loop_fresh) begin
-              engine <= ENGINE_REQUEST;
-              round_valid <= 1'b1;
-            end else begin
-              engine <= ENGINE_FLOOR;
-            end
-          end
-
-          ENGINE_FLOOR: begin
-            engine <= ENGINE_WEIGH;
-          end
-
-          ENGINE_WEIGH: begin
-            if (below_floor) begin
-              engine <= ENGINE_REQUEST;
-              round_valid <= 1'b1;
-            end else begin
-              engine <= ENGINE_RUN_SUM;
-              cordic_start <= 1'b1;
-            end
-          end
-
-          ENGINE_RUN_SUM: begin
-            if (cordic_done) begin
-              engine <= ENGINE_RUN_LOWER;
-              cordic_start <= 1'b1;
-            end
-          end
-
-          ENGINE_RUN_LOWER: begin
-            if (cordic_done) begin
-              engine <= ENGINE_RUN_UPPER;
-              cordic_start <= 1'b1;
-            end
-          end
-
-          ENGINE_RUN_UPPER: begin
-            if (cordic_done) begin
-              engine <= ENGINE_SHIFT;
-            end
-          end
-
-          ENGINE_SHIFT: begin
-            engine <= ENGINE_REQUEST;
-            round_valid <= 1'b1;
-          end
-
-          ENGINE_REQUEST: begin
-            if (round_ready) begin
-              engine <= ENGINE_IDLE;
-              round_valid <= 1'b0;
-            end
-          end
-
-          default: engine <= ENGINE_IDLE;
-        endcase
-      end
+      finish <= cordic_done && (done_tag.kind == KIND_UPPER);
     end
   end
 
-  assign engine_release = !engine_abort && (
-      ((engine == ENGINE_CLASSIFY) && !engine_differs && engine_skip)
-      || ((engine == ENGINE_REQUEST) && round_ready));
-
-  // Engine datapath
   always_ff @(posedge clk_core) begin
-    case (engine)
-      ENGINE_IDLE: begin
-        engine_slot <= pick_slot;
-        round_slot <= 4'(pick_slot);
-      end
+    if (cordic_done) begin
+      case (done_tag.kind)
+        KIND_SUM: begin
+          error_phase <= cordic_angle;
+          result_refresh <= done_tag.flag;
+          result_zero <= done_tag.zero;
+        end
 
-      ENGINE_CLASSIFY: begin
-        round_refresh <= engine_differs;
+        KIND_LOWER: begin
+          angle_lower <= cordic_angle;
+          lower_zero <= done_tag.flag;
+        end
+
+        default: begin
+          error_slope <= (lower_zero || done_tag.flag) ? 24'd0 : cordic_angle - angle_lower;
+          finish_slot <= done_tag.slot;
+        end
+      endcase
+    end
+  end
+
+  // A decision for an entry closed on the way is dropped. A slot closed and
+  // opened again cannot be in flight once more by then, since its new round
+  // needs a reply that starts at least 64 clk_phy cycles after the OPEN.
+  assign finish_live = slot_flag(inflight, finish_slot);
+
+  // Results come 18 cycles apart at the closest, and the sequencer takes one
+  // within 4 + STREAMS cycles, so one register is enough.
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      round_valid <= 1'b0;
+    end else if (finish && finish_live) begin
+      round_valid <= 1'b1;
+    end else if (round_ready) begin
+      round_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (finish) begin
+      round_slot <= finish_slot;
+      round_refresh <= result_refresh;
+      if (result_refresh || result_zero) begin
         round_phase <= 24'd0;
         round_phase_rate <= 24'd0;
         round_slope <= 24'd0;
         round_slope_rate <= 24'd0;
-        vec_x <= engine_lower_real + engine_upper_real;
-        vec_y <= engine_lower_imag + engine_upper_imag;
-      end
-
-      ENGINE_FLOOR: begin
-        below_floor <= weak_x && weak_y;
-      end
-
-      ENGINE_RUN_SUM: begin
-        if (cordic_done) begin
-          error_phase <= cordic_angle;
-          vec_x <= engine_lower_real;
-          vec_y <= engine_lower_imag;
-          lower_zero <= (engine_lower_real == 40'd0) && (engine_lower_imag == 40'd0);
-        end
-      end
-
-      ENGINE_RUN_LOWER: begin
-        if (cordic_done) begin
-          angle_lower <= cordic_angle;
-          vec_x <= engine_upper_real;
-          vec_y <= engine_upper_imag;
-          upper_zero <= (engine_upper_real == 40'd0) && (engine_upper_imag == 40'd0);
-        end
-      end
-
-      ENGINE_RUN_UPPER: begin
-        if (cordic_done) begin
-          error_slope <= (lower_zero || upper_zero) ? 24'd0 : cordic_angle - angle_lower;
-        end
-      end
-
-      ENGINE_SHIFT: begin
+      end else begin
         round_phase <= $signed(error_phase) >>> kp_phase;
         round_phase_rate <= $signed(error_phase) >>> ki_phase;
         round_slope <= $signed(error_slope) >>> kp_slope;
         round_slope_rate <= $signed(error_slope) >>> ki_slope;
       end
+    end
+  end
 
-      default: ;
-    endcase
+  // An entry is released when the sequencer takes its result, or at once when
+  // its round is dropped
+  for (genvar s = 0; s < STREAMS; s++) begin : g_release
+    assign release_mask[s] = (issue_drop && (issue_slot == INDEX_BITS'(s)))
+        || (round_valid && round_ready && (round_slot == 4'(s)));
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      inflight <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!entry_open[s] || release_mask[s]) begin
+          inflight[s] <= 1'b0;
+        end else if ((issue == ISSUE_IDLE) && pick_valid && (pick_slot == INDEX_BITS'(s))) begin
+          inflight[s] <= 1'b1;
+        end
+      end
+    end
   end
 
   //--------------------------------------------------------------------------
@@ -600,7 +681,7 @@ module csp_tracker #(
       end else if (!entry_open[s]) begin
         reported[s] <= 8'd0;
         empty[s] <= 1'b1;
-      end else if (engine_release && (engine_slot == INDEX_BITS'(s))) begin
+      end else if (release_mask[s]) begin
         reported[s] <= 8'd0;
         empty[s] <= 1'b1;
       end else if (add) begin
@@ -630,17 +711,72 @@ module csp_tracker #(
     end
   end
 
-  // A TICK waits for everything that could still change a prediction
-  logic receiving;
+  //--------------------------------------------------------------------------
+  // Decisions owed to a TICK
+  //--------------------------------------------------------------------------
 
-  always_comb begin
-    receiving = 1'b0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      receiving = receiving || (beat_count[p] != 3'd0);
+  // A TICK that reaches the table waits for the decisions of the entries whose
+  // rounds are complete, or whose reports have reached the tracker. Reports of
+  // replies that ended up to REPORT_CYCLES before it are still on their way,
+  // so their entries join the set for that long after the TICK arrives.
+  // Reports that come later belong to the round that the TICK starts.
+  localparam logic [4:0] REPORT_CYCLES = 5'd24;
+
+  logic [4:0]         report_due;
+  logic [4:0]         tick_window;
+  logic               collecting;
+  logic               window_open;
+  logic [STREAMS-1:0] heading;
+  logic [STREAMS-1:0] waiting;
+  logic [STREAMS-1:0] present;
+  logic [STREAMS-1:0] owing;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      report_due <= 5'd0;
+      tick_window <= 5'd0;
+    end else begin
+      if (|reply_end) begin
+        report_due <= REPORT_CYCLES;
+      end else if (report_due != 5'd0) begin
+        report_due <= report_due - 5'd1;
+      end
+
+      if (tick_arrived) begin
+        tick_window <= report_due;
+      end else if (tick_window != 5'd0) begin
+        tick_window <= tick_window - 5'd1;
+      end
     end
   end
 
-  assign busy = receiving || (|pending) || head_valid || (|field_valid) || (|complete)
-      || (engine != ENGINE_IDLE);
+  assign window_open = tick_arrived ? (report_due != 5'd0) : (tick_window != 5'd0);
+  assign collecting = tick_arrived || window_open;
+
+  always_comb begin
+    waiting = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if ((pending[p] || header_load[p]) && (report_slot[p] == 4'(s))) begin
+          waiting[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign heading = head_add ? head_entry : '0;
+  assign present = complete | adding | heading | waiting;
+  assign owing = collecting ? (owed | present) : owed;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      owed <= '0;
+    end else begin
+      owed <= owing & present & entry_open & ~release_mask;
+    end
+  end
+
+  // A TICK with nothing owed goes ahead in the cycle it arrives
+  assign tick_owed = window_open || (|(owing & entry_open));
 
 endmodule
