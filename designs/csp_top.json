@@ -64,16 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=configuration",
-      "+test=table_gap",
+      "+test=table_gap,close_reopen",
       "+test=reset_traffic",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=close_reopen",
-      "+test=short_lane",
+      "+test=short_lane,missed_rounds",
       "+test=egress_edges",
-      "+test=second_reply",
-      "+test=missed_rounds",
-      "+test=inject",
-      "+test=framing"
+      "+test=second_reply,inject",
+      "+test=framing",
+      "+test=tick_round",
+      "+test=open_behind_tick",
+      "+test=packet_spacing"
     ]
   },
   "spec": "doc/plan.rst",

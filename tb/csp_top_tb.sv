@@ -40,6 +40,12 @@ module csp_top_tb;
   localparam int REPORT_CYCLES = 80;
   localparam int RELEASE_PHY_CYCLES = 8;
   localparam int HEADER_SPACING_CYCLES = 160;
+  // A loop update can take the tracker up to about 165 cycles. Warm-up rounds
+  // wait 200 for each entry, so that they end fully decided.
+  localparam int LOOP_DECISION_CYCLES = 200;
+  // Replies of the round a TICK starts must begin this long after the last
+  // reply of the round before it closed on every lane.
+  localparam longint ROUND_GAP_CYCLES = 256;
 
   // Ports
   logic         clk_core = 1'b0;
@@ -208,9 +214,13 @@ module csp_top_tb;
   bit     lane_filler[LANES] = '{default: 1'b0};
   int     filler_count[LANES] = '{default: 0};
   longint lane_accepted[LANES] = '{default: 0};
+  longint lane_closed[LANES] = '{default: 0};
   longint last_config_cycle = 0;
   longint stall_cycles = 0;
+  longint lane0_stall_cycles = 0;
+  longint lane0_first_stall = -1;
   bit     count_stalls = 1'b0;
+  bit     lane0_must_flow = 1'b0;
 
   function automatic beat_t filler_beat(input int lane);
     beat_t beat;
@@ -301,6 +311,7 @@ module csp_top_tb;
       if (beat.last) last_config_cycle = phy_cycle;
     end else begin
       model.lane_beat(lane, beat.tag, beat.tone, beat.data, beat.last);
+      if (beat.last) lane_closed[lane] = phy_cycle;
     end
     note_decisions();
   endfunction
@@ -339,10 +350,28 @@ module csp_top_tb;
         ing_last[lane]            <= lane_beat_shown[lane].last;
       end
     end
-    if (count_stalls && stalled && !any_reset_pin() &&
-        $realtime > phy_side_release + READY_RISE_CYCLES * PHY_PERIOD_NS)
-      stall_cycles++;
+    if (count_stalls && !any_reset_pin() &&
+        $realtime > phy_side_release + READY_RISE_CYCLES * PHY_PERIOD_NS) begin
+      if (stalled) stall_cycles++;
+      if (ing_valid[0] && !ing_ready[0]) begin
+        if (lane0_first_stall < 0) begin
+          lane0_first_stall = phy_cycle;
+          `CHECK(!lane0_must_flow,
+                 ("ing_ready[0] low with lane 0 valid from clk_phy cycle %0d, with packet headers at least %0d cycles apart",
+                  phy_cycle, HEADER_SPACING_CYCLES))
+        end
+        lane0_stall_cycles++;
+      end
+    end
   end
+
+  // Cycle of the latest reply close over all lanes
+  function automatic longint last_close();
+    longint latest;
+    latest = 0;
+    foreach (lane_closed[lane]) if (lane_closed[lane] > latest) latest = lane_closed[lane];
+    return latest;
+  endfunction
 
   function automatic bit lanes_idle();
     for (int lane = 0; lane < LANES; lane++)
@@ -533,6 +562,13 @@ module csp_top_tb;
     return source.band(count / 2, count - count / 2, 24);
   endfunction
 
+  // Tones -count/2 to count/2 - 1
+  function automatic tones_t centre_tones(input int count);
+    tones_t tones;
+    for (int k = -(count / 2); k < count - count / 2; k++) tones.push_back(k);
+    return tones;
+  endfunction
+
   // Queue a reply on one lane. `first_beat` and `beats` pick part of the tone
   // plan, `at` holds its first beat back until that clk_phy cycle.
   function automatic void push_reply(input int lane, input logic [15:0] tag, input int round,
@@ -547,6 +583,61 @@ module csp_top_tb;
   function automatic void push_reply_all(input logic [15:0] tag, input int round,
                                          input tones_t tones, input longint at = 0);
     for (int lane = 0; lane < LANES; lane++) push_reply(lane, tag, round, tones, 1'b1, at);
+  endfunction
+
+  // Every entry once on every lane, back to back, lane i starting with entry i.
+  // Each entry's collection then completes only near the end of the round.
+  function automatic void push_rotated(input logic [15:0] tags[$], input int round,
+                                       input tones_t tones, input longint at = 0);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < tags.size(); i++)
+        push_reply(lane, tags[(lane + i) % tags.size()], round, tones, 1'b1, i == 0 ? at : 0);
+  endfunction
+
+  // Planned traffic at the full rate. Each lane has its next free clk_phy
+  // cycle, and gaps are filled with replies of an unknown tag.
+  longint plan_free[LANES];
+
+  function automatic void plan_start(input longint at);
+    foreach (plan_free[lane]) plan_free[lane] = at;
+  endfunction
+
+  function automatic void plan_fill(input int lane, input longint end_cycle);
+    int beats;
+    while (plan_free[lane] < end_cycle) begin
+      beats = end_cycle - plan_free[lane] > 16 ? 16 : int'(end_cycle - plan_free[lane]);
+      push_reply(lane, FILLER_TAG, 0, centre_tones(beats), 1'b1, plan_free[lane]);
+      plan_free[lane] += beats;
+    end
+  endfunction
+
+  function automatic void plan_reply(input int lane, input logic [15:0] tag, input int round,
+                                     input tones_t tones);
+    push_reply(lane, tag, round, tones, 1'b1, plan_free[lane]);
+    plan_free[lane] += tones.size();
+  endfunction
+
+  function automatic void plan_packet(input csp_words_t words, input longint at);
+    plan_fill(0, at);
+    foreach (words[i]) push_word(words[i], i == words.size() - 1, i == 0 ? at : 0);
+    plan_free[0] = at + words.size();
+  endfunction
+
+  // Lane 0's replies back to back, with packet k at first_at + k * spacing. A
+  // reply that would run into the next packet goes behind it.
+  function automatic void plan_lane0(input logic [15:0] order[$], input int round,
+                                     input tones_t tones, input csp_words_t packets[$],
+                                     input longint first_at, input longint spacing);
+    int next;
+    next = 0;
+    foreach (order[i]) begin
+      while (next < packets.size() && plan_free[0] + tones.size() > first_at + next * spacing) begin
+        plan_packet(packets[next], first_at + next * spacing);
+        next++;
+      end
+      plan_reply(0, order[i], round, tones);
+    end
+    for (; next < packets.size(); next++) plan_packet(packets[next], first_at + next * spacing);
   endfunction
 
   // One beat of another tag, to cut a reply
@@ -609,11 +700,22 @@ module csp_top_tb;
   bit            straddle = 1'b0;
   csp_egress_q_t straddle_seen;
 
+  // A captured response is kept whole, to be compared with the model by the
+  // scenario, which can then say what went wrong in one message.
+  bit            capture = 1'b0;
+  csp_egress_q_t captured;
+  csp_egress_q_t capture_expected;
+
   function automatic void accept_request(input logic [15:0] tag);
     csp_egress_q_t beats;
     beats = straddle ? free_before : model.request(tag);
     if (verbose) $display("%t request %h: %0d beats expected", $realtime, tag, beats.size());
-    foreach (beats[i]) egress_expected.push_back(beats[i]);
+    if (capture) begin
+      capture_expected = beats;
+      captured.delete();
+    end else begin
+      foreach (beats[i]) egress_expected.push_back(beats[i]);
+    end
     response_active = 1'b1;
     response_beats = 0;
     responses_accepted++;
@@ -635,6 +737,7 @@ module csp_top_tb;
     lanes_may_miss = 1'b0;
     data_is_free = 1'b0;
     straddle = 1'b0;
+    capture = 1'b0;
   endfunction
 
   function automatic string lane_groups(input logic [223:0] data);
@@ -649,6 +752,14 @@ module csp_top_tb;
     csp_egress_beat_t expected;
     bit missed;
     bit closing_beat;
+
+    if (capture && response_active) begin
+      captured.push_back('{data: we_egr_data, stale: we_egr_stale, last: we_egr_last});
+      response_beats++;
+      egress_checked++;
+      if (we_egr_last) end_response();
+      return;
+    end
 
     `CHECK(egress_expected.size() > 0,
            ("egress beat with no response expected: data%s stale %b last %b",
@@ -805,6 +916,47 @@ module csp_top_tb;
     request(tag);
   endtask
 
+  typedef struct {
+    int         beats;
+    int         expected;
+    logic [7:0] lanes_off;
+    int         stale_off;
+  } comparison_t;
+
+  task automatic read_compared(input logic [15:0] tag, output comparison_t result);
+    capture = 1'b1;
+    request(tag);
+    capture = 1'b0;
+    result.beats = captured.size();
+    result.expected = capture_expected.size();
+    result.lanes_off = '0;
+    result.stale_off = 0;
+    if (result.beats != result.expected) return;
+    for (int beat = 0; beat < result.beats; beat++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (captured[beat].data[28 * lane +: 28] != capture_expected[beat].data[28 * lane +: 28])
+          result.lanes_off[lane] = 1'b1;
+      if (captured[beat].stale != capture_expected[beat].stale) result.stale_off++;
+    end
+  endtask
+
+  function automatic bit comparison_clean(input comparison_t result);
+    return result.beats == result.expected && result.lanes_off == '0 && result.stale_off == 0;
+  endfunction
+
+  function automatic string comparison_text(input comparison_t result);
+    string text;
+    if (result.beats == 1 && captured[0].data == '0 && captured[0].stale)
+      text = "one beat, zero, stale, last (nothing stored)";
+    else
+      text = $sformatf("%0d beats", result.beats);
+    text = {text, $sformatf(" against %0d from the model", result.expected)};
+    if (result.lanes_off != '0) text = {text, $sformatf(", data off on lanes %b", result.lanes_off)};
+    if (result.stale_off != 0)
+      text = {text, $sformatf(", %0d beats with the wrong stale bit", result.stale_off)};
+    return text;
+  endfunction
+
   task automatic check_free_reads(input logic [15:0] tag);
     csp_egress_q_t after;
     after = model.request(tag);
@@ -854,18 +1006,27 @@ module csp_top_tb;
   // Protocol monitors
   // ing_ready: low within four clk_phy cycles of a reset pin, high again within
   // sixteen of the release, and high at every other time, except on lane 0
-  // behind a waiting configuration command.
+  // behind a waiting configuration command. A hold of lane 0 is reported at
+  // its first cycle only, so that a long one leaves room for the scenario's
+  // own figures under the error limit.
+  bit lane0_hold_seen = 1'b0;
+
   always @(posedge clk_phy) begin
     realtime now;
+    bit held;
     now = $realtime;
+    held = 1'b0;
     if (any_reset_pin() && now - phy_side_assert >= (READY_FALL_CYCLES + 1) * PHY_PERIOD_NS) begin
       `CHECK(ing_ready == '0, ("ing_ready %b during reset", ing_ready))
     end else if (!any_reset_pin() &&
                  now - phy_side_release >= (READY_RISE_CYCLES + 1) * PHY_PERIOD_NS) begin
       `CHECK(ing_ready[7:1] == '1, ("ing_ready %b low outside reset", ing_ready))
-      `CHECK(ing_ready[0] || lane0_hold_allowed(),
-             ("ing_ready[0] low with fewer than two configuration words behind a waiting command"))
+      held = !ing_ready[0] && !lane0_hold_allowed();
+      if (!lane0_hold_seen)
+        `CHECK(!held, ("ing_ready[0] low from clk_phy cycle %0d with fewer than two configuration words behind a waiting command",
+                       phy_cycle))
     end
+    lane0_hold_seen = held;
   end
 
   // Scenario helpers
@@ -1956,25 +2117,261 @@ module csp_top_tb;
     read_entry(f);
   endtask
 
-  task automatic run_test(input string name);
-    if (name != "reset_min") power_on_reset();
+  // Rounds 0 to rounds-1 of every entry in rotated order, each decided in full
+  // before the next TICK
+  task automatic warm_up(input logic [15:0] tags[$], input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0) tick();
+      wait_gap();
+      push_rotated(tags, round, centre_tones(16));
+      wait_lanes_idle();
+      settle();
+      if (round > 0) wait_core(tags.size() * LOOP_DECISION_CYCLES);
+    end
+  endtask
+
+  // A TICK after a round whose twelve loop updates come together
+  task automatic test_tick_round();
+    logic [15:0] tags[$];
+    longint      closed;
+    comparison_t result;
+    int          entries_off;
+
+    for (int e = 0; e < SLOTS; e++) begin
+      tags.push_back(tag_of(e));
+      define_station(tag_of(e), 9000.0 - 250.0 * e, 0.021 + 0.0057 * e, 1.5e-4);
+    end
+    open_tags(tags, 8'd255);
+    warm_up(tags, 2);
+
+    // round 2 closes together on every lane
+    tick();
+    wait_gap();
+    push_rotated(tags, 2, centre_tones(16), phy_cycle + 4);
+    wait_lanes_idle();
+    foreach (tags[e]) expect_decision(tags[e], DECIDE_UPDATE, "round 2 of the rotated replies");
+
+    // TICK 257 cycles after the last close, the next round 64 cycles after it
+    closed = last_close();
+    push_word({PKT_TICK, 8'd0, 16'd0}, 1'b1, closed + ROUND_GAP_CYCLES + 1);
+    wait_lanes_idle();
+    `CHECK(last_config_cycle == closed + ROUND_GAP_CYCLES + 1,
+           ("bench scenario: the TICK was taken %0d cycles after the last close, not %0d",
+            last_config_cycle - closed, ROUND_GAP_CYCLES + 1))
+    push_rotated(tags, 3, short_tones(64), last_config_cycle + GAP_CYCLES);
+    wait_lanes_idle();
+    settle();
+
+    entries_off = 0;
+    foreach (tags[e]) begin
+      read_compared(tags[e], result);
+      if (!comparison_clean(result)) entries_off++;
+      `CHECK(comparison_clean(result),
+             ("tick_round: tag %h after the TICK reads %s; the round was not de-rotated with the prediction after round 2's decisions and the TICK",
+              tags[e], comparison_text(result)))
+    end
+    $display("tick_round: %0d of %0d entries differ from the model after the TICK", entries_off,
+             SLOTS);
+  endtask
+
+  // An OPEN 160 cycles behind a TICK that follows a round of eleven entries,
+  // after one to three rounds and with the TICK 256 cycles or one cycle after
+  // the last close. Each trial starts from a reset of both sides.
+  task automatic test_open_behind_tick();
+    logic [15:0] tags[$];
+    logic [15:0] x = 16'h0BEE;
+    longint      closed;
+    longint      offsets[2] = '{ROUND_GAP_CYCLES, 1};
+    comparison_t result;
+    int          trials_off;
+
+    for (int e = 0; e < SLOTS - 1; e++) begin
+      tags.push_back(tag_of(e));
+      define_station(tag_of(e), 8500.0 - 200.0 * e, 0.017 + 0.0061 * e, -1.0e-4);
+    end
+    define_station(x, 7000.0, 0.05);
+    trials_off = 0;
+
+    for (int rounds = 1; rounds <= 3; rounds++) begin
+      foreach (offsets[i]) begin
+        if (rounds > 1 || i > 0) begin
+          reset_pulse(1'b1, 1'b1, RESET_MIN_CYCLES + 8, 137 * (rounds + i));
+          wait_ready_after_reset();
+        end
+        open_tags(tags, 8'd255);
+        warm_up(tags, rounds - 1);
+        if (rounds > 1) tick();
+        wait_gap();
+
+        // last round and TICK. A TICK right after the close queues behind
+        // lane 0's last reply.
+        push_rotated(tags, rounds - 1, centre_tones(16), phy_cycle + 4);
+        if (offsets[i] == 1) push_packet(tick_packet());
+        wait_lanes_idle();
+        closed = last_close();
+        if (offsets[i] != 1) push_word({PKT_TICK, 8'd0, 16'd0}, 1'b1, closed + offsets[i]);
+        wait_lanes_idle();
+        `CHECK(last_config_cycle == closed + offsets[i],
+               ("bench scenario: the TICK was taken %0d cycles after the last close, not %0d",
+                last_config_cycle - closed, offsets[i]))
+
+        // OPEN header 160 cycles after the TICK, X's reply 64 after its last word
+        push_word({PKT_OPEN, 8'd1, x}, 1'b0, last_config_cycle + HEADER_SPACING_CYCLES);
+        push_word(32'd8, 1'b1);
+        wait_lanes_idle();
+        push_reply_all(x, 0, short_tones(64), last_config_cycle + GAP_CYCLES);
+        wait_lanes_idle();
+        settle();
+
+        read_compared(x, result);
+        if (!comparison_clean(result)) trials_off++;
+        `CHECK(comparison_clean(result),
+               ("open_behind_tick: %0d rounds, TICK %0d cycles after the close: tag %h reads %s; the OPEN behind the TICK was not in force 64 cycles after its last word",
+                rounds, offsets[i], x, comparison_text(result)))
+      end
+    end
+    $display("open_behind_tick: %0d of %0d trials lost the reply of the new tag", trials_off,
+             3 * $size(offsets));
+  endtask
+
+  // Packet headers 160 cycles apart while the tracker decides ten loop
+  // updates, then sustained traffic with a TICK in every fourth packet slot
+  task automatic test_packet_spacing();
+    logic [15:0] tags[$];
+    logic [15:0] known[$];
+    logic [15:0] others[$];
+    logic [7:0]  gains[8];
+    csp_words_t  opens[$];
+    csp_words_t  settings[$];
+    longint      start;
+    longint      ticked;
+    longint      frame;
+    int          round;
+
+    for (int e = 0; e < 10; e++) begin
+      tags.push_back(tag_of(e));
+      define_station(tag_of(e), 9000.0 - 300.0 * e, 0.019 + 0.0049 * e, 1.0e-4);
+    end
+    for (int e = 0; e < 4; e++) begin
+      others.push_back(16'h0B10 + 16'(e));
+      opens.push_back(open_packet(others[e], 8'd255));
+    end
+
+    // settings packets that change nothing
+    gains = '{8'd32, 8'd64, 8'd96, 8'd128, 8'd160, 8'd192, 8'd224, 8'd255};
+    settings.push_back(gains_packet(gains));
+    settings.push_back(loop_packet(5'd1, 5'd4, 5'd12, 5'd15, 16'd1));
+    settings.push_back(inject_packet(tags[0], 8'd0, 6'd3, 1'b1, 6'd5, 1'b1, 8'h00));
+
+    open_tags(tags, 8'd255);
+    warm_up(tags, 2);
+    tick();
+    wait_gap();
+    lane0_stall_cycles = 0;
+    lane0_first_stall = -1;
+    count_stalls = 1'b1;
+    lane0_must_flow = 1'b1;
+
+    // round 2 completes together, the TICK follows 256 cycles after its last
+    // close, and lane 0 carries the four OPENs between its 80-beat replies
+    start = phy_cycle + 4;
+    plan_start(start);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < tags.size(); i++)
+        plan_reply(lane, tags[(lane + i) % tags.size()], 2, centre_tones(16));
+    ticked = start + 16 * tags.size() - 1 + ROUND_GAP_CYCLES;
+    plan_packet(tick_packet(), ticked);
+    plan_fill(0, ticked + GAP_CYCLES);
+    plan_lane0(tags, 3, short_tones(80), opens, ticked + HEADER_SPACING_CYCLES,
+               HEADER_SPACING_CYCLES);
+    for (int lane = 1; lane < LANES; lane++) begin
+      plan_fill(lane, ticked + GAP_CYCLES);
+      for (int i = 0; i < tags.size(); i++)
+        plan_reply(lane, tags[(lane + i) % tags.size()], 3, short_tones(80));
+    end
+
+    // The first two OPENs fill the table and join the rounds. The other two are refused.
+    known = tags;
+    for (int e = 0; e < 2; e++) known.push_back(others[e]);
+
+    // sustained 16-beat replies, one packet every 160 cycles, every fourth a
+    // TICK, the first 256 cycles after the last close of round 3
+    frame = plan_free[0] - 1 + ROUND_GAP_CYCLES;
+    for (int lane = 1; lane < LANES; lane++)
+      if (plan_free[lane] - 1 + ROUND_GAP_CYCLES > frame)
+        frame = plan_free[lane] - 1 + ROUND_GAP_CYCLES;
+    for (round = 4; round < 7; round++) begin
+      plan_packet(tick_packet(), frame);
+      plan_fill(0, frame + GAP_CYCLES);
+      plan_lane0(known, round, centre_tones(16), settings, frame + HEADER_SPACING_CYCLES,
+                 HEADER_SPACING_CYCLES);
+      for (int lane = 1; lane < LANES; lane++) begin
+        plan_fill(lane, frame + GAP_CYCLES);
+        for (int i = 0; i < known.size(); i++)
+          plan_reply(lane, known[(lane + i) % known.size()], round, centre_tones(16));
+      end
+      frame += 4 * HEADER_SPACING_CYCLES;
+      for (int lane = 0; lane < LANES; lane++) plan_fill(lane, frame);
+    end
+    wait_lanes_idle();
+    count_stalls = 1'b0;
+    lane0_must_flow = 1'b0;
+
+    // A stall puts lane 0 behind the plan, and its rounds then differ from the other lanes'
+    if (lane0_stall_cycles == 0)
+      foreach (known[e]) expect_decision(known[e], DECIDE_UPDATE, "the last sustained round");
+    `CHECK(model.slot_of(others[3]) < 0,
+           ("bench scenario: the fourth OPEN should find the table full"))
+
+    $display("packet_spacing: ing_valid[0] high with ing_ready[0] low for %0d clk_phy cycles",
+             lane0_stall_cycles);
+    `CHECK(lane0_stall_cycles == 0,
+           ("packet_spacing: lane 0 stalled for %0d clk_phy cycles from cycle %0d, with packet headers %0d cycles apart",
+            lane0_stall_cycles, lane0_first_stall, HEADER_SPACING_CYCLES))
+  endtask
+
+  task automatic run_test(input string name, input bit power_up);
+    if (power_up && name != "reset_min") power_on_reset();
     case (name)
-      "workload":      test_workload();
-      "configuration": test_configuration();
-      "table_gap":     test_table_gap();
-      "reset_traffic": test_reset_traffic();
-      "reset_min":     test_reset_min();
-      "close_reopen":  test_close_reopen();
-      "short_lane":    test_short_lane();
-      "egress_edges":  test_egress_edges();
-      "second_reply":  test_second_reply();
-      "missed_rounds": test_missed_rounds();
-      "inject":        test_inject();
-      "framing":       test_framing();
+      "workload":         test_workload();
+      "configuration":    test_configuration();
+      "table_gap":        test_table_gap();
+      "reset_traffic":    test_reset_traffic();
+      "reset_min":        test_reset_min();
+      "close_reopen":     test_close_reopen();
+      "short_lane":       test_short_lane();
+      "egress_edges":     test_egress_edges();
+      "second_reply":     test_second_reply();
+      "missed_rounds":    test_missed_rounds();
+      "inject":           test_inject();
+      "framing":          test_framing();
+      "tick_round":       test_tick_round();
+      "open_behind_tick": test_open_behind_tick();
+      "packet_spacing":   test_packet_spacing();
       default: `CHECK(0, ("unknown test %s", name))
     endcase
     wait_lanes_idle();
     wait_core(50);
+  endtask
+
+  // A run may hold several tests separated by commas, since the sign-off
+  // takes at most twelve runs. Each test after the first starts from a reset
+  // of both sides instead of from power-up, so reset_min can only come first.
+  task automatic run_tests(input string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names.getc(i) != ",") continue;
+      if (first > 0) begin
+        `CHECK(egress_expected.size() == 0 && !response_active,
+               ("%0d egress beats still expected at the end of a test", egress_expected.size()))
+        reset_pulse(1'b1, 1'b1, RESET_MIN_CYCLES + 16);
+        wait_ready_after_reset();
+        egress_ready_percent = 100;
+      end
+      run_test(names.substr(first, i - 1), first == 0);
+      first = i + 1;
+    end
   endtask
 
   // Run
@@ -1991,16 +2388,19 @@ module csp_top_tb;
 
   initial begin
     int seed;
+    int tests;
     real watchdog_us;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    tests = 1;
+    for (int i = 0; i < test_name.len(); i++) if (test_name.getc(i) == ",") tests++;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("phase_ps=%d", phy_phase_ps)) phy_phase_ps = 0;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.176;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = test_name == "workload" ? 150.0 : 60.0;
+      watchdog_us = test_name == "workload" ? 150.0 : 60.0 * tests;
     verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 20;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 20 * tests;
     void'($urandom(seed));
     $display("csp_top_tb: test %s, seed %0d, clk_core %.3f ns", test_name, seed, core_period_ns);
 
@@ -2015,7 +2415,7 @@ module csp_top_tb;
       end
     join_none
 
-    run_test(test_name);
+    run_tests(test_name);
 
     `CHECK(egress_expected.size() == 0 && !response_active,
            ("%0d egress beats still expected at the end", egress_expected.size()))
