@@ -31,18 +31,21 @@ module csp_top_tb;
   // Configuration command times, in clk_core cycles unless named otherwise.
   // The table's own times come from the interface. Pin to table covers the
   // FIFO crossing, the read, dispatch and the decoder with a few cycles to
-  // spare, and a report reaches the tracker well within REPORT_CYCLES of its
-  // reply's last beat at the pins.
+  // spare. A TICK collects reports for REPORT_WINDOW_CYCLES after it reaches
+  // the table, which covers every reply that closed before its word, so we
+  // take a report to be in REPORT_CYCLES after its reply's last beat.
   localparam int PIN_TO_TABLE_CYCLES = 16;
   localparam int COMMAND_CYCLES = 3;
   localparam int OPEN_WAIT_CYCLES = 80;
-  localparam int DECISION_CYCLES = 130;
-  localparam int REPORT_CYCLES = 80;
+  localparam int REPORT_WINDOW_CYCLES = 24;
+  localparam int REPORT_CYCLES = PIN_TO_TABLE_CYCLES + REPORT_WINDOW_CYCLES;
   localparam int RELEASE_PHY_CYCLES = 8;
   localparam int HEADER_SPACING_CYCLES = 160;
-  // A loop update can take the tracker up to about 165 cycles. Warm-up rounds
-  // wait 200 for each entry, so that they end fully decided.
-  localparam int LOOP_DECISION_CYCLES = 200;
+  // The tracker starts a decision every DECISION_CYCLES, and the last of N
+  // decisions is written at most 18 N + DECISION_END_CYCLES after their
+  // reports are in.
+  localparam int DECISION_CYCLES = 18;
+  localparam int DECISION_END_CYCLES = 50;
   // Replies of the round a TICK starts must begin this long after the last
   // reply of the round before it closed on every lane.
   localparam longint ROUND_GAP_CYCLES = 256;
@@ -244,14 +247,21 @@ module csp_top_tb;
 
   command_t commands_waiting[$];
   longint   config_words = 0;
+  longint   tick_cycle = 0;
+  longint   tick_close_cycle = 0;
+  int       tick_updates = 0;
   realtime  table_free_by = 0.0;
-  realtime  tracker_idle_by = 0.0;
+  realtime  reports_in_by = 0.0;
+  realtime  decision_start_by = 0.0;
+  realtime  decided_by = 0.0;
   int       decisions_seen = 0;
 
   function automatic void forget_commands();
     commands_waiting.delete();
     table_free_by = 0.0;
-    tracker_idle_by = 0.0;
+    reports_in_by = 0.0;
+    decision_start_by = 0.0;
+    decided_by = 0.0;
     decisions_seen = 0;
   endfunction
 
@@ -267,8 +277,12 @@ module csp_top_tb;
     start = $realtime + PIN_TO_TABLE_CYCLES * core_period_ns;
     if (table_free_by > start) start = table_free_by;
     cycles = COMMAND_CYCLES;
+
+    // A TICK waits only for the reports and decisions noted before its word.
+    // Those noted later belong to the round that it starts.
     if (code == PKT_TICK) begin
-      if (tracker_idle_by > start) start = tracker_idle_by;
+      if (reports_in_by > start) start = reports_in_by;
+      if (decided_by > start) start = decided_by;
       cycles += SLOTS;
     end
     if (code == PKT_OPEN && open_may_wait) cycles += OPEN_WAIT_CYCLES;
@@ -276,16 +290,18 @@ module csp_top_tb;
     commands_waiting.push_back('{taken_by: table_free_by, words_before: config_words});
   endfunction
 
-  // Every decision of the model is one of the tracker's, taken one at a time.
+  // Every decision of the model is one of the tracker's, started in the same
+  // order once its reports are in
   function automatic void note_decisions();
     int total;
-    realtime earliest;
+    realtime start;
     total = 0;
     foreach (model.decisions[i]) total += model.decisions[i];
     for (; decisions_seen < total; decisions_seen++) begin
-      earliest = $realtime + REPORT_CYCLES * core_period_ns;
-      if (tracker_idle_by < earliest) tracker_idle_by = earliest;
-      tracker_idle_by += DECISION_CYCLES * core_period_ns;
+      start = $realtime + REPORT_CYCLES * core_period_ns;
+      if (decision_start_by > start) start = decision_start_by;
+      decision_start_by = start + DECISION_CYCLES * core_period_ns;
+      decided_by = decision_start_by + DECISION_END_CYCLES * core_period_ns;
     end
   endfunction
 
@@ -306,14 +322,26 @@ module csp_top_tb;
       applied = model.packets_applied;
       slot_free = table_has_free_slot();
       model.lane_beat(lane, beat.tag, beat.tone, beat.data, beat.last);
+      note_decisions();
       config_words++;
-      if (model.packets_applied != applied) note_command(model.packet_words[0][31:24], !slot_free);
+      if (model.packets_applied != applied) begin
+        note_command(model.packet_words[0][31:24], !slot_free);
+        if (model.packet_words[0][31:24] == PKT_TICK) begin
+          tick_cycle = phy_cycle;
+          tick_close_cycle = last_close();
+          tick_updates = model.decisions[DECIDE_UPDATE];
+        end
+      end
       if (beat.last) last_config_cycle = phy_cycle;
     end else begin
       model.lane_beat(lane, beat.tag, beat.tone, beat.data, beat.last);
+      note_decisions();
       if (beat.last) lane_closed[lane] = phy_cycle;
+
+      // a TICK may wait for this reply's report even when it decides nothing
+      if (beat.last && model.lane_known[lane])
+        reports_in_by = $realtime + REPORT_CYCLES * core_period_ns;
     end
-    note_decisions();
   endfunction
 
   always @(posedge clk_phy) begin
@@ -2117,66 +2145,105 @@ module csp_top_tb;
     read_entry(f);
   endtask
 
-  // Rounds 0 to rounds-1 of every entry in rotated order, each decided in full
-  // before the next TICK
+  // Until the tracker has written every decision noted so far
+  task automatic wait_decided();
+    while ($realtime < decided_by) @(posedge clk_core);
+  endtask
+
+  // Rounds 0 to rounds-1 of every entry in rotated order. Each TICK comes as
+  // soon as the round before it must be decided, and then does not wait, so
+  // its round is de-rotated with the new prediction only if the decisions
+  // kept to their time.
   task automatic warm_up(input logic [15:0] tags[$], input int rounds);
     for (int round = 0; round < rounds; round++) begin
       if (round > 0) tick();
       wait_gap();
       push_rotated(tags, round, centre_tones(16));
       wait_lanes_idle();
-      settle();
-      if (round > 0) wait_core(tags.size() * LOOP_DECISION_CYCLES);
+      wait_decided();
     end
   endtask
 
-  // A TICK after a round whose twelve loop updates come together
-  task automatic test_tick_round();
-    logic [15:0] tags[$];
+  // Round `round` of 16-beat replies closes together on every lane, a TICK
+  // follows tick_offset clk_phy cycles after the last close with the packets
+  // `behind` right after it, and round + 1 starts next_offset cycles after
+  // the close. Every entry must then read back as the model gives it.
+  task automatic tick_after_round(input logic [15:0] tags[$], input int round,
+                                  input longint tick_offset, input longint next_offset,
+                                  input csp_words_t behind[$]);
+    longint      start;
     longint      closed;
+    int          updates_before;
     comparison_t result;
     int          entries_off;
 
-    for (int e = 0; e < SLOTS; e++) begin
-      tags.push_back(tag_of(e));
-      define_station(tag_of(e), 9000.0 - 250.0 * e, 0.021 + 0.0057 * e, 1.5e-4);
-    end
-    open_tags(tags, 8'd255);
-    warm_up(tags, 2);
-
-    // round 2 closes together on every lane
     tick();
     wait_gap();
-    push_rotated(tags, 2, centre_tones(16), phy_cycle + 4);
-    wait_lanes_idle();
-    foreach (tags[e]) expect_decision(tags[e], DECIDE_UPDATE, "round 2 of the rotated replies");
-
-    // TICK 257 cycles after the last close, the next round 64 cycles after it
-    closed = last_close();
-    push_word({PKT_TICK, 8'd0, 16'd0}, 1'b1, closed + ROUND_GAP_CYCLES + 1);
-    wait_lanes_idle();
-    `CHECK(last_config_cycle == closed + ROUND_GAP_CYCLES + 1,
-           ("bench scenario: the TICK was taken %0d cycles after the last close, not %0d",
-            last_config_cycle - closed, ROUND_GAP_CYCLES + 1))
-    push_rotated(tags, 3, short_tones(64), last_config_cycle + GAP_CYCLES);
+    updates_before = model.decisions[DECIDE_UPDATE];
+    start = phy_cycle + 4;
+    closed = start + 16 * tags.size() - 1;
+    push_rotated(tags, round, centre_tones(16), start);
+    push_word({PKT_TICK, 8'd0, 16'd0}, 1'b1, closed + tick_offset);
+    foreach (behind[i]) push_packet(behind[i]);
+    push_rotated(tags, round + 1, short_tones(64), closed + next_offset);
     wait_lanes_idle();
     settle();
+
+    `CHECK(tick_close_cycle == closed && tick_cycle == closed + tick_offset,
+           ("bench scenario: round %0d closed at clk_phy cycle %0d and the TICK came at %0d, planned %0d and %0d",
+            round, tick_close_cycle, tick_cycle, closed, closed + tick_offset))
+    `CHECK(tick_updates - updates_before == tags.size(),
+           ("bench scenario: the model took %0d loop updates of round %0d before the TICK, %0d expected",
+            tick_updates - updates_before, round, tags.size()))
 
     entries_off = 0;
     foreach (tags[e]) begin
       read_compared(tags[e], result);
       if (!comparison_clean(result)) entries_off++;
       `CHECK(comparison_clean(result),
-             ("tick_round: tag %h after the TICK reads %s; the round was not de-rotated with the prediction after round 2's decisions and the TICK",
-              tags[e], comparison_text(result)))
+             ("tick_round: TICK %0d cycles after the close of round %0d: tag %h reads %s; round %0d was not de-rotated with the prediction after round %0d's decisions and the TICK",
+              tick_offset, round, tags[e], comparison_text(result), round + 1, round))
     end
-    $display("tick_round: %0d of %0d entries differ from the model after the TICK", entries_off,
-             SLOTS);
+    $display("tick_round: TICK %0d cycles after the last close, round %0d from %0d cycles after it: %0d of %0d entries differ from the model",
+             tick_offset, round + 1, next_offset, entries_off, tags.size());
+  endtask
+
+  // A TICK after a round whose twelve loop updates come together: 257 cycles
+  // after the close as the MAC sends it, then right after the close and 192
+  // cycles after it. The settings packets behind the early TICK hold lane 0
+  // while it waits, so lane 0 must be free again by the TICK's latest time.
+  task automatic test_tick_round();
+    logic [15:0] tags[$];
+    logic [7:0]  gains[8];
+    csp_words_t  no_packets[$];
+    csp_words_t  settings[$];
+
+    for (int e = 0; e < SLOTS; e++) begin
+      tags.push_back(tag_of(e));
+      define_station(tag_of(e), 9000.0 - 250.0 * e, 0.021 + 0.0057 * e, 1.5e-4);
+    end
+
+    // settings packets that change nothing, 16 words in all
+    gains = '{8'd32, 8'd64, 8'd96, 8'd128, 8'd160, 8'd192, 8'd224, 8'd255};
+    repeat (2) begin
+      settings.push_back(gains_packet(gains));
+      settings.push_back(loop_packet(5'd1, 5'd4, 5'd12, 5'd15, 16'd1));
+      settings.push_back(inject_packet(tags[0], 8'd0, 6'd3, 1'b1, 6'd5, 1'b1, 8'h00));
+    end
+
+    open_tags(tags, 8'd255);
+    warm_up(tags, 2);
+    tick_after_round(tags, 2, ROUND_GAP_CYCLES + 1, ROUND_GAP_CYCLES + 1 + GAP_CYCLES,
+                     no_packets);
+    tick_after_round(tags, 4, 1, ROUND_GAP_CYCLES, settings);
+    tick_after_round(tags, 6, ROUND_GAP_CYCLES - GAP_CYCLES, ROUND_GAP_CYCLES, no_packets);
   endtask
 
   // An OPEN 160 cycles behind a TICK that follows a round of eleven entries,
   // after one to three rounds and with the TICK 256 cycles or one cycle after
-  // the last close. Each trial starts from a reset of both sides.
+  // the last close. Each trial starts from a reset of both sides. The eleven
+  // entries have lifetime 0, so that each reads stale after the TICK only if
+  // its last round was decided before it.
   task automatic test_open_behind_tick();
     logic [15:0] tags[$];
     logic [15:0] x = 16'h0BEE;
@@ -2184,6 +2251,7 @@ module csp_top_tb;
     longint      offsets[2] = '{ROUND_GAP_CYCLES, 1};
     comparison_t result;
     int          trials_off;
+    int          entries_off;
 
     for (int e = 0; e < SLOTS - 1; e++) begin
       tags.push_back(tag_of(e));
@@ -2191,6 +2259,7 @@ module csp_top_tb;
     end
     define_station(x, 7000.0, 0.05);
     trials_off = 0;
+    entries_off = 0;
 
     for (int rounds = 1; rounds <= 3; rounds++) begin
       foreach (offsets[i]) begin
@@ -2198,7 +2267,7 @@ module csp_top_tb;
           reset_pulse(1'b1, 1'b1, RESET_MIN_CYCLES + 8, 137 * (rounds + i));
           wait_ready_after_reset();
         end
-        open_tags(tags, 8'd255);
+        open_tags(tags, 8'd0);
         warm_up(tags, rounds - 1);
         if (rounds > 1) tick();
         wait_gap();
@@ -2228,10 +2297,18 @@ module csp_top_tb;
         `CHECK(comparison_clean(result),
                ("open_behind_tick: %0d rounds, TICK %0d cycles after the close: tag %h reads %s; the OPEN behind the TICK was not in force 64 cycles after its last word",
                 rounds, offsets[i], x, comparison_text(result)))
+
+        foreach (tags[e]) begin
+          read_compared(tags[e], result);
+          if (!comparison_clean(result)) entries_off++;
+          `CHECK(comparison_clean(result),
+                 ("open_behind_tick: %0d rounds, TICK %0d cycles after the close: tag %h reads %s; its rounds and the TICK did not act as the model gives them",
+                  rounds, offsets[i], tags[e], comparison_text(result)))
+        end
       end
     end
-    $display("open_behind_tick: %0d of %0d trials lost the reply of the new tag", trials_off,
-             3 * $size(offsets));
+    $display("open_behind_tick: %0d of %0d trials lost the reply of the new tag, %0d of %0d readouts of the other entries differ from the model",
+             trials_off, 3 * $size(offsets), entries_off, 3 * $size(offsets) * tags.size());
   endtask
 
   // Packet headers 160 cycles apart while the tracker decides ten loop
