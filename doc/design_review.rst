@@ -275,3 +275,70 @@ plan, and added findings C1 to C4. They are kept in the same form.
        the timer's own 5.3 ps on port paths, since every estimate is
        pessimistic on setup near the aim.
      - ``make margin-correlation`` and ``make margin-selftest`` (r18)
+
+Review of the tracker's decision timing
+---------------------------------------
+
+A TICK used to wait until the tracker was idle, one decision taking about 165
+cycles, so 12 entries that ended a round together held it for about 2,000
+cycles. The rework (plan, Drift tracker: Ticks and Decision timing) was read
+against the requirements and the plan alone, by a reviewer who had no part in
+it, when decisions left every 24 cycles and the TICK waited only for the
+entries complete on its arrival. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The interface lets the TICK come early, as long as the next replies
+       start 256 ``clk_phy`` cycles after the round and 64 after the TICK.
+       With a TICK at 192 cycles and 12 entries ending together, the twelfth
+       decision was written at about 358 ``clk_core`` cycles, after the next
+       replies reached the partitions at about 348.
+     - high
+     - Decisions leave every 18 cycles (four CORDIC stages of six
+       iterations), so the twelfth is written at about 290 cycles.
+     - top bench, ``test=tick_round``
+   * - T2
+     - A TICK right after the round's last beat reached the table before the
+       last entries' reports, so it acted without their decisions.
+     - high
+     - The TICK also waits for the entries whose reports come within 24
+       cycles of the last reply end that dispatch saw (a report takes 20).
+     - top bench, ``test=tick_round``
+   * - T3
+     - An OPEN 160 ``clk_phy`` cycles behind such an early TICK acted after
+       its own reply had started, so the reply was stored nowhere.
+     - medium
+     - The faster decisions bound the TICK's wait to about 18 ``N`` + 75
+       cycles, inside the OPEN's 64-cycle gap. Lane 0 can still be held in
+       this case, so the interface's lane-0 rule assumes TICKs at the
+       256-cycle distance.
+     - top bench, ``test=open_behind_tick`` (TICK 1 cycle after the close)
+   * - T4
+     - A second reply of one entry on one lane in one round waits in the
+       partition's input register until the entry's decision, and a report of
+       another entry from that partition meanwhile is dropped.
+     - medium
+     - Open, since it is older than this change and outside it. The wait is
+       now at most about 55 cycles plus 18 for each decision ahead of it,
+       against about 165 for each before.
+     - none
+   * - T5
+     - That second reply can later complete a collection of its own, so one
+       round is applied to the loop twice.
+     - low
+     - Open, as T4.
+     - none
+   * - T6
+     - The interface held lane 0 once two words wait behind a command, the
+       plan only once the decoder's buffer is full.
+     - low
+     - The plan follows the interface, which is what the decoder does.
+     - top bench lane-0 monitor, ``test=packet_spacing``

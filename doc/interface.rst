@@ -72,17 +72,19 @@ hands each packet to the table as a command. The table takes a command in 3
 ``clk_core`` cycles, and an OPEN that waits for a draining slot in up to 80
 cycles. A TICK takes 3 + ``STREAMS`` cycles once the tracker has decided the
 entries of the round before it. These are the entries whose reports have
-reached the tracker when the TICK reaches the table, or reach it within the
-next 24 ``clk_core`` cycles, which covers every reply whose last beat came
-before the TICK's word. Reports that arrive later belong to the round that the
-TICK starts and do not hold it. The tracker decides one entry every 18
+reached the tracker when the TICK reaches the table, or reach it until 24
+``clk_core`` cycles after the last reply end that dispatch saw before then,
+which covers every reply whose last beat came before the TICK's word. The
+TICK waits at least until that window closes. A reply that ends after the
+TICK's word may be decided before or after it. Reports that arrive later
+belong to the round that the TICK starts and do not hold it. The tracker decides one entry every 18
 ``clk_core`` cycles, and the last of a round's ``N`` entries at most about 18
 ``N`` + 50 cycles after their reports are in, so a TICK waits at most about
 18 ``N`` + 75 cycles. A TICK that comes at least 256 ``clk_phy`` cycles after the last
 reply of the previous round closed on every lane finds every decision made
-and does not wait. While a command waits, the decoder keeps taking words, and
-lane 0 is held only once two or more configuration words are queued behind the
-waiting command. A single packet therefore never holds lane 0, and neither do
+and does not wait. While a command waits, the decoder keeps taking words. Lane 0's
+FIFO stops draining only once two or more configuration words are queued
+behind the waiting command, and ``ing_ready[0]`` falls when that FIFO is full. A single packet therefore never holds lane 0, and neither do
 packets whose headers are at least 160 ``clk_phy`` cycles apart when each TICK
 keeps the 256 cycles after the previous round. The MAC spaces its packets
 that far during sounding.

@@ -434,9 +434,10 @@ words into its four-word buffer. A packet that ``rst_phy_n`` alone cuts
 reaches the decoder as a cut mark on the next configuration word, and the
 decoder drops the packet and skips up to and including the next word with
 ``last``. A core reset instead empties the buffer and returns the parser to
-its idle state, so the next configuration word is taken as a header. Lane 0's read side is held only when that
-buffer fills, for example with further packets behind an OPEN that waits up
-to 80 ``clk_core`` cycles for a draining slot.
+its idle state, so the next configuration word is taken as a header. Lane 0's read side is held once two
+words wait in that buffer behind the command, for example with a further
+packet behind an OPEN that waits up to 80 ``clk_core`` cycles for a draining
+slot, and ``ing_ready`` falls when the lane's FIFO fills behind it.
 
 Dispatch
 ~~~~~~~~
@@ -549,15 +550,17 @@ any others. Reports of the next round cannot come in that window, because its
 replies start at least 64 ``clk_phy`` (85 ``clk_core``) cycles after the
 TICK's word.
 
-With 12 entries whose replies all end together, the reports are in about 40
-cycles after the last beat at the pins. The first pick follows about 13
-cycles later, its sum enters the CORDIC within 7 more, its context is written
-46 cycles after that, and each further decision 18 cycles later, so the
-twelfth is written at most about 18 x 12 + 50 = 266 cycles after the reports,
-at about 306 cycles. The MAC's 256 ``clk_phy`` cycles (340 ``clk_core``
-cycles) to the TICK therefore find every decision made, and a TICK that comes
-right after the round still acts by about 321 cycles, before replies 256
-``clk_phy`` cycles after the round can start. Such an early TICK waits up to
+With 12 entries whose replies all end together, the reports reach the
+tracker about 25 cycles after the last beat at the pins (about 5 to dispatch
+and 20 from there). The first pick follows at most about 13 cycles later, its
+sum enters the CORDIC within 7 more, its context is written 46 cycles after
+that, and each further decision 18 cycles later, so the twelfth is written at
+most about 18 x 12 + 50 = 266 cycles after the reports, at about 290 cycles.
+The MAC's 256 ``clk_phy`` cycles (340 ``clk_core`` cycles) to the TICK
+therefore find every decision made, and a TICK that comes right after the
+round still acts by about 305 cycles, before replies 256 ``clk_phy`` cycles
+after the round can start. The top bench measures 224 cycles from such a
+TICK's word to its table change with 12 entries (r21). Such an early TICK waits up to
 18 ``N`` + 75 cycles (about 290 with 12 entries), and the packets behind it
 wait as long. An OPEN 160
 ``clk_phy`` cycles behind it still acts before its own 64-cycle gap ends, but
@@ -583,6 +586,9 @@ the next decision's sum follows in the slot after, so decisions leave every
 18 cycles and two are in the CORDIC at once. The loop arithmetic takes two
 more cycles, and the sequencer takes the result within 4 + ``STREAMS``
 cycles, before the next result can come, so one result register is enough.
+An OPEN that waits for a draining slot returns to the idle state after each
+try, where a round result goes first. The sequencer reads the entry's context
+when it takes the result, so a TICK's advance made in the meantime is kept.
 From the pick to the context write a decision takes at most about 55 cycles.
 A decision for an entry that closes on the way is dropped at the end. A slot
 closed and opened again cannot be in flight once more by then, because its
