@@ -1856,6 +1856,81 @@ module csp_top_tb;
     read_entry(aged);
   endtask
 
+  // A round of every slot is skipped, for a cut reply (even slots) or a lane
+  // replying twice (odd slots), and two complete rounds follow. The entries
+  // have lifetime 0, so after a TICK each reads stale until a complete round
+  // of it is decided, and a skipped round leaves it stale.
+  task automatic skip_every_slot();
+    logic [15:0] tags[$];
+    tones_t      tones;
+    longint      start;
+    longint      at;
+    int          lane;
+    comparison_t result;
+
+    tones = centre_tones(16);
+    for (int e = 0; e < SLOTS; e++) begin
+      tags.push_back(tag_of(e));
+      define_station(tag_of(e), 8000.0 - 250.0 * e, 0.023 + 0.0053 * e, 1.2e-4);
+    end
+    open_tags(tags, 8'd0);
+    wait_gap();
+    foreach (tags[e]) push_reply_all(tags[e], 0, tones);
+    wait_lanes_idle();
+    settle();
+    tick();
+
+    // The cut reply or both replies of lane e % 8 go first, so that the
+    // repeat reaches the tracker before the other seven lanes complete the
+    // round. A second reply after them would count towards the next round.
+    wait_gap();
+    start = phy_cycle + 4;
+    foreach (tags[e]) begin
+      lane = e % LANES;
+      if (e % 2 == 0) begin
+        push_reply(lane, tags[e], 1, tones, 1'b0, start, 0, tones.size() / 2);
+        push_cutter(lane);
+      end else begin
+        push_reply(lane, tags[e], 1, tones, 1'b1, start);
+        push_reply(lane, tags[e], 1, tones);
+      end
+    end
+    for (lane = 0; lane < LANES; lane++) begin
+      at = start + 96;
+      foreach (tags[e]) begin
+        if (e % LANES == lane) continue;
+        push_reply(lane, tags[e], 1, tones, 1'b1, at);
+        at = 0;
+      end
+    end
+    wait_lanes_idle();
+    settle();
+    foreach (tags[e])
+      expect_decision(tags[e], DECIDE_SKIP, e % 2 == 0 ? "a round with a cut lane"
+                                                       : "a round with a lane replying twice");
+
+    // round 1 again, then round 2 after a TICK
+    for (int round = 1; round < 3; round++) begin
+      if (round > 1) tick();
+      wait_gap();
+      foreach (tags[e]) push_reply_all(tags[e], round, tones);
+      wait_lanes_idle();
+      settle();
+      foreach (tags[e]) begin
+        expect_decision(tags[e], DECIDE_UPDATE, "a complete round after a skipped one");
+        read_compared(tags[e], result);
+        `CHECK(comparison_clean(result),
+               ("missed_rounds: after complete round %0d, which followed a round skipped for a %s, slot %0d (tag %h) reads %s; the tracker did not decide the entry as the model does",
+                round, e % 2 == 0 ? "cut lane" : "lane replying twice", model.slot_of(tags[e]),
+                tags[e], comparison_text(result)))
+      end
+    end
+
+    foreach (tags[e]) push_packet(close_packet(tags[e]));
+    wait_lanes_idle();
+    wait_drain();
+  endtask
+
   // Skipped rounds of a rotating channel, and lanes in different rounds
   task automatic cut_round(input logic [15:0] tag, input int round, input tones_t tones,
                            input int cut_lane);
@@ -1875,6 +1950,8 @@ module csp_top_tb;
   task automatic test_missed_rounds();
     logic [15:0] e = 16'h1401;
     tones_t      tones;
+
+    skip_every_slot();
 
     tones = short_tones(128);
     define_station(e, 9000.0, 0.043, -1.5e-6);
