@@ -94,8 +94,14 @@ The MAC's side of the protocol
   changes the table or the predictions (OPEN, CLOSE, TICK) and the first beat
   of a reply that must see the change, and between a packet and a readout
   request that must see it.
+* Start the replies of a new round at least 256 ``clk_phy`` cycles after the
+  last reply of the previous round closed on every lane, so that its TICK is
+  in force with every decision of that round. A TICK sent that far after the
+  round does not wait; one sent earlier waits for the decisions, up to about
+  290 ``clk_core`` cycles with 12 entries.
 * Space configuration packets at least 160 ``clk_phy`` cycles apart during
-  sounding, so that lane 0 never holds ``ing_ready`` low.
+  sounding, and send each TICK at that 256-cycle distance, so that lane 0
+  never holds ``ing_ready`` low.
 * The block has no status port. A refused OPEN and a malformed packet are
   dropped silently, so the MAC must keep its own record of the table. Only
   CLOSE frees a slot; an entry past its lifetime stays open and reads stale.

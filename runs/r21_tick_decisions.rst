@@ -1,0 +1,120 @@
+r21: round decisions every 18 cycles, and a TICK that waits only for the round before it
+========================================================================================
+
+The top's drift tracker held a TICK until it was idle. A loop-updating
+decision ran the iterative CORDIC three times, 52 cycles each, and decisions
+ran one entry at a time, so 12 entries that ended a round together kept the
+TICK waiting for about 2,000 ``clk_core`` cycles, and the next round's own
+reports kept it waiting longer. The next round was de-rotated with the old
+prediction, packets behind the TICK acted late, and lane 0 stalled with
+packets 160 ``clk_phy`` cycles apart. Release 1.0 has this fault.
+
+Fix
+---
+
+Commit e1b9f84 changes three top units and no partition:
+
+* ``csp_cordic`` is a pipeline paced by slots of six cycles: the normalising
+  shift in the first slot, then four stages of six iterations at one
+  iteration a cycle, each stage with its shifts fixed. Its angles are the
+  iterative CORDIC's bit for bit (a scratch bench compared 256 vectors,
+  among them zero, the extremes and every shift range, with the reference
+  model, and caught a planted one-bit shift error in 158 of them).
+* ``csp_tracker`` issues the sum, lower and upper vectors of a decision in
+  three consecutive slots and the next decision in the slot after, so
+  decisions leave every 18 cycles. A TICK that reaches the sequencer waits
+  only for the entries whose reports are in, plus those whose reports come
+  until 24 cycles after the last reply end that dispatch saw (a report takes
+  exactly 20 cycles from dispatch, in every test). Those entries are issued
+  first.
+* ``csp_entry_table`` shows the tracker a TICK once, as it arrives, and goes
+  ahead in the same cycle when nothing is owed, so a TICK alone still takes
+  3 + ``STREAMS`` cycles.
+
+The first form had three stages of eight iterations (a decision every 24
+cycles) and no report window. A review of that form against the requirements
+and the plan alone (design review, rows T1 to T6) showed that the interface
+allows a TICK earlier than 256 ``clk_phy`` cycles after the round: with 12
+entries the twelfth decision then came about 10 cycles after the next replies
+reached the partitions, and a TICK right after the round missed the entries
+whose reports were still coming. Four stages of six iterations and the
+window answer both. Six stages of four (a decision every 12 cycles) were
+tried and dropped: synthesis gave 47,657 top cells against the bar of 48,000.
+
+Tests
+-----
+
+The top bench gained ``tick_round`` (the TICK 257, 1 and 192 ``clk_phy``
+cycles after a round of 12 entries), ``open_behind_tick`` (an OPEN 160 cycles
+behind a TICK, six trials) and ``packet_spacing`` (OPENs and TICKs 160 cycles
+apart, then sustained traffic), and its timing model now holds the table to
+the interface's new figures. Runs of the simulator on the RTL before and
+after the fix (commits 1cc1dcf and 5c502d0):
+
+===============================  ================================  ==========================
+check                            before (1cc1dcf)                  after (5c502d0)
+===============================  ================================  ==========================
+tick_round, TICK at 257          12 of 12 entries off, all lanes   0 of 12; TICK taken 20.5
+                                                                   cycles after its word
+tick_round, TICK at 1            12 of 12 off; TICK taken about    0 of 12; 224 cycles
+                                 1,950 cycles after its word       (bound 248)
+tick_round, TICK at 192          12 of 12 off; about 1,700 cycles  0 of 12; no wait
+open_behind_tick                 4 of 6 new tags stored nowhere;   0 of 6; 0 of 66
+                                 30 of 66 entries off
+packet_spacing                   lane 0 held 440 ``clk_phy``       0 cycles
+                                 cycles
+every other top test             pass                              pass
+===============================  ================================  ==========================
+
+The three tests passed over seeds 1 to 7, ``clk_phy`` phases of 0 to 1400 ps
+and core periods of 1.1, 1.176 and 1.3 ns. With the TICK's wait tied off in a
+scratch copy of the fixed RTL, the TICK at 1 left 11 of 12 entries off. The
+sign-off allows twelve bench runs, so six older tests now share three runs.
+
+The sign-off's mutant check on e1b9f84's bench (``--only mutants``) passed
+with three survivors. Two are r14's (11 and 95 there, 12 and 95 here). The
+new one, a skipped round that is never released
+(``issue_slot == INDEX_BITS'(s)`` stuck at 0 in ``release_mask``), had no test
+that follows a skipped round of an entry with a complete one.
+
+Layouts
+-------
+
+Synthesis of the top: 46,343 cells and 19,725 registers (44,706 and 19,468
+before the fix on this machine; bar 48,000). The partition is unchanged. The
+top's layout from the same flow, on this RTL (flow figures, after the ECO):
+
+=================================  ===================  ===================
+figure                             r20 (1.0's RTL)      r21 (fixed RTL)
+=================================  ===================  ===================
+setup, SS                          +87.3 ps             +69.9 ps
+hold, FF                           +8.6 ps              +8.2 ps
+hold, shift, enable live, SS / FF  +10.8 / +8.6 ps      +22.4 / +8.2 ps
+hold cells                         5,069, 338.34 um2    3,994, 254.87 um2
+standard cells                     not recorded         72,597
+standard-cell area                 12,385.33 um2        12,570.80 um2
+leakage at SS                      0.9493 mW            0.9589 mW
+SLVT share                         not recorded         3.9% of 72,597
+=================================  ===================  ===================
+
+The worst setup paths at global routing run from the engine's slot register
+through the collection select and the 40-bit sum into the CORDIC's vector
+register (+52.9 ps), as the old engine's did, and the CORDIC's own stages
+come next.
+
+Whole run
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of f4b44ba (the fix
+and the first form of the three tests):
+
+* ``csp_ant``: SIGNOFF PASS, 28 checks, the figures of r19 (setup +45.6 ps,
+  hold +8.8 ps, cell area 4,110.1 um2).
+* ``csp_top``: the run was still going when this record was first written.
+  By then lock, size, structure, design, equiv, bench, coverage, rtl,
+  placement, gatesim, mutants and crossings had passed, with rebuilt, frozen
+  and antenna not applicable.
+
+CI on a clean clone of 06dfc26 (the last bench change) with an empty home
+passed in 16 min 40 s, beside the whole run; the top's mutant check left only
+r14's two survivors.
