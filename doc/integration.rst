@@ -97,8 +97,8 @@ The MAC's side of the protocol
 * Start the replies of a new round at least 256 ``clk_phy`` cycles after the
   last reply of the previous round closed on every lane, so that its TICK is
   in force with every decision of that round. A TICK sent that far after the
-  round does not wait; one sent earlier waits for the decisions, up to about
-  290 ``clk_core`` cycles with 12 entries.
+  round does not wait; one sent earlier waits for the decisions
+  (*Channel sounding processor: interface*, section Ingress).
 * Space configuration packets at least 160 ``clk_phy`` cycles apart during
   sounding, and send each TICK at that 256-cycle distance, so that lane 0
   never holds ``ing_ready`` low.

@@ -560,9 +560,8 @@ The MAC's 256 ``clk_phy`` cycles (340 ``clk_core`` cycles) to the TICK
 therefore find every decision made, and a TICK that comes right after the
 round still acts by about 305 cycles, before replies 256 ``clk_phy`` cycles
 after the round can start. The top bench measures 224 cycles from such a
-TICK's word to its table change with 12 entries (r21). Such an early TICK waits up to
-18 ``N`` + 75 cycles (about 290 with 12 entries), and the packets behind it
-wait as long. An OPEN 160
+TICK's word to its table change with 12 entries (r21). Such an early TICK waits as long as the
+interface gives (section Ingress), and the packets behind it wait with it. An OPEN 160
 ``clk_phy`` cycles behind it still acts before its own 64-cycle gap ends, but
 lane 0 can then be held for a while, so the lane-0 rule of the interface
 assumes TICKs at the 256-cycle distance. Decisions keep up with replies of 14 beats
