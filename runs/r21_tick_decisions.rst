@@ -97,6 +97,14 @@ leakage at SS                      0.9493 mW            0.9589 mW
 SLVT share                         not recorded         3.9% of 72,597
 =================================  ===================  ===================
 
+.. image:: r21_csp_top_final.png
+   :width: 480
+   :alt: routed top of r21, the tracker's pipeline in the spine's centre
+
+The routed top (``make picture LEVEL=csp_top PICTURE_STAGE=6_final``); its
+DEF, netlist and synthesis netlist are byte for byte those of the whole run
+below.
+
 The worst setup paths at global routing run from the engine's slot register
 through the collection select and the 40-bit sum into the CORDIC's vector
 register (+52.9 ps), as the old engine's did, and the CORDIC's own stages
