@@ -211,7 +211,7 @@ plan, and added findings C1 to C4. They are kept in the same form.
      - ``scan_en`` was held in both modes, so its tree from the port to
        about 47,000 scan-enable pins was timed in no mode.
      - medium
-     - Open at the top. The partition leaves ``scan_en`` live in ``shift``
+     - Closed at the top by a check outside sign-off. The partition leaves ``scan_en`` live in ``shift``
        at its port budget and times its 3,994 pins a copy. At the top the
        enable's tree into the ``clk_phy`` flops takes 1.84 ns at SS from its
        ``clk_core`` budget, over the crossings' 1176 ps bound, and sign-off
@@ -233,11 +233,12 @@ plan, and added findings C1 to C4. They are kept in the same form.
        margins), and ``make scan-enable-correlation`` checks that gap; the
        count check counts as the timer does (1 fs tolerance). On r20's layouts
        the tree passes with +11.3 ps of hold at SS and +11.9 ps at FF, and the
-       planted case fails on the tree. Closed once a whole run passes.
+       planted case fails on the tree. Closed by the whole run r21, which
+       passes with the tree at +22.4 ps of hold at SS and +11.0 ps at FF.
      - partition sign-off ``slack`` in ``shift`` and
        ``make scan-enable-compare``; the top's three forms (r16);
        ``make scan-enable-tree`` (r17, r19, r20);
-       ``make scan-enable-correlation`` (r20)
+       ``make scan-enable-correlation`` (r20, r21)
    * - C4
      - The aged late derate lands on the capture clock of SS hold checks,
        so SS hold is checked aged where the specification asks fresh.

@@ -219,3 +219,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0
      - 0 (router)
      - 275,412 (top) die
+   * - `r21 <r21_tick_decisions.rst>`_
+     - e1b9f84 to 06dfc26; whole run on f4b44ba
+     - both
+     - TICK fix (18-cycle decisions through a pipelined CORDIC, a TICK waits only for the round before it); top rebuilt; whole run from a clean clone: SIGNOFF PASS at both levels (28 and 29 checks), make signoff: PASS; release 1.1
+     - +77.4 (top), +45.6 (ant), sign-off
+     - 0
+     - +10.0 (top), +8.8 (ant, shift), sign-off, FF
+     - 1 track on 1 gcell edge after global route (top); 0 after detailed routing
+     - 0 (router, both); no judged DRC marker
+     - 23,169 (ant), 275,412 (top) die

@@ -114,15 +114,77 @@ Whole run
 ---------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of f4b44ba (the fix
-and the first form of the three tests):
+and the first form of the three tests), from 16:09 to 20:01, ended in ``make
+signoff: PASS``. It rebuilt both levels; the partition came out with r19's
+figures and the top byte for byte as the layout above.
 
-* ``csp_ant``: SIGNOFF PASS, 28 checks, the figures of r19 (setup +45.6 ps,
-  hold +8.8 ps, cell area 4,110.1 um2).
-* ``csp_top``: the run was still going when this record was first written.
-  By then lock, size, structure, design, equiv, bench, coverage, rtl,
-  placement, gatesim, mutants and crossings had passed, with rebuilt, frozen
-  and antenna not applicable.
+::
+
+    SIGNOFF PASS csp_ant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: bench_ingress_stall_cycles=0 synth_cells=46335 die_area_um2=2.7541e+05 core_area_um2=2.7301e+05
+      cell_area_um2=12571 wire_length_um=7.9766e+05 power_mw=565.69 period_ns=1.176 setup_slack_ns=0.077407
+      hold_slack_ns=0.010034 timed_endpoints=81777 exceptions=10 excepted_endpoints=6282 max_delays_ns=1.176
+    flat timing PASS          (func SS setup +45.6, FF hold +9.7; shift SS hold +25.8, FF hold +9.7)
+    clock slew PASS           (worst 58.2 ps, flat at SS, in a partition's bank tree)
+    Scan-enable tree: 51539 pins, latency 80.7 to 2050.3 ps, worst slew 85.3 ps, setup +7311.7 ps, hold +22.4 ps   (SS)
+    Scan-enable tree: 51539 pins, latency 43.3 to 1020.2 ps, worst slew 56.9 ps, setup +8422.9 ps, hold +11.0 ps   (FF)
+    scan-enable correlation PASS
+    scan csp_ant: every chain shifts intact, and the broken copy fails as it should
+    scan csp_top: every chain shifts intact, and the broken copy fails as it should
+    view check PASS
+    make signoff: PASS
+
+Every planted case of the own checks failed as it should (four in the flat
+timing's selftest, the broken scan copies, the M7 cases, the planted view and
+the scan-enable correlation's table without its correction). The top's
+mutant check on f4b44ba's bench caught 28 of 30 and 19 of 20; the third
+survivor, in the drift tracker, was answered by the test of 06dfc26, which
+CI's mutant check on that commit kills.
+
+Before and after, at sign-off and for the top (the partition is unchanged):
+
+=============================  ====================  ====================
+figure                         r17 (release 1.0)     r21
+=============================  ====================  ====================
+setup, SS                      +84.2 ps              +77.4 ps
+hold, FF                       +9.2 ps               +10.0 ps
+synthesis cells                44,698                46,335
+standard-cell area             13,167.9 um2          12,570.8 um2
+hold cells (flow's count)      17,545                3,994
+power, workload at TT          565.43 mW             565.69 mW
+wire length                    not recorded          797,661 um
+static IR drop, worst rail     0.49%                 0.49%
+coverage, lines / branches     99.7 / 99.5% (all)    99.7 / 99.4% (top)
+=============================  ====================  ====================
+
+``runs/signoff.csv`` is the table that this run wrote. The hand-off views
+(``make handoff-all``, inside the run) are these files:
+
+=======================  ============  =======================  ============
+``csp_ant``              bytes         ``csp_top``              bytes
+=======================  ============  =======================  ============
+csp_ant.gds              56,627,260    csp_top.gds              347,668,436
+csp_ant.lef              132,741       csp_top.lef              319,130
+csp_ant.pins             379           csp_top.west.pins        961
+\                                      csp_top.east.pins        168
+csp_ant.spef             27,171,931    csp_top.spef             95,851,175
+csp_ant.v                3,424,863     csp_top.v                9,421,795
+csp_ant_SS.lib           621,009       csp_top_SS.lib           1,967,123
+csp_ant_TT.lib           639,875       csp_top_TT.lib           1,933,765
+csp_ant_FF.lib           649,491       csp_top_FF.lib           1,952,980
+csp_ant_func.sdc         114,437       csp_top_func.sdc         362,218
+csp_ant_shift.sdc        114,645       csp_top_shift.sdc        362,220
+=======================  ============  =======================  ============
+
+The view check compared the top's views with the routed top at SS and FF
+and passed. The integration notes' figures were written from this run
+(``make integration-figures RUN=r21 COMMIT=f4b44ba``).
 
 CI on a clean clone of 06dfc26 (the last bench change) with an empty home
 passed in 16 min 40 s, beside the whole run; the top's mutant check left only
 r14's two survivors.
+
+Not run: the release 1.0 rebuild beside this run (r19 showed it byte-equal
+to r17's), and a whole run of the commits after f4b44ba, which change the
+bench and the documents only.
