@@ -226,6 +226,6 @@ clock tree. The record of each run is in the file named in the first column.
      - +77.4 (top), +45.6 (ant), sign-off
      - 0
      - +10.0 (top), +8.8 (ant, shift), sign-off, FF
-     - 1 track on 1 gcell edge after global route (top); 0 after detailed routing
+     - 1 track on 1 gcell edge after global route (each level); 0 after detailed routing
      - 0 (router, both); no judged DRC marker
      - 23,169 (ant), 275,412 (top) die
