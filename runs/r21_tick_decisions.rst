@@ -183,7 +183,8 @@ and passed. The integration notes' figures were written from this run
 
 CI on a clean clone of 06dfc26 (the last bench change) with an empty home
 passed in 16 min 40 s, beside the whole run; the top's mutant check left only
-r14's two survivors.
+r14's two survivors. CI on a clean clone of 2f0df03 (the record's first
+complete form) with an empty home passed in 14 min 34 s on a quiet machine.
 
 Not run: the release 1.0 rebuild beside this run (r19 showed it byte-equal
 to r17's), and a whole run of the commits after f4b44ba, which change the
