@@ -1,8 +1,9 @@
 // Configuration packet decoder for the lane 0 words that dispatch hands over.
-// Words pass a four-entry skid buffer, which takes the two words still in dispatch's
-// pipeline when cfg_hold rises, and keeps taking words while a command waits. The parser checks each packet's code, length and last
-// word and issues a command only for a whole, well-formed packet. A malformed or cut
-// packet is dropped up to and including the next word with ing_last.
+// Words pass an eight-entry skid buffer, which keeps taking words while a command waits.
+// cfg_hold rises once six words are queued, and the buffer then takes the two words still
+// in dispatch's pipeline. The parser checks each packet's code, length and last word and
+// issues a command only for a whole, well-formed packet. A malformed or cut packet is
+// dropped up to and including the next word with ing_last.
 module csp_config_decoder (
   input  logic        clk_core,
   input  logic        core_rst,
@@ -21,17 +22,19 @@ module csp_config_decoder (
   input  logic        cfg_ready
 );
 
-  localparam int SKID_DEPTH = 4;
+  localparam int SKID_DEPTH = 8;
+  // Queued words at which lane 0 is held: a registered hold lets two more words in
+  localparam int HOLD_LEVEL = SKID_DEPTH - 2;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] ARGS = 2'd1;
   localparam logic [1:0] SKIP = 2'd2;
 
   logic [33:0] skid [SKID_DEPTH];
-  logic [1:0]  skid_wr;
-  logic [1:0]  skid_rd;
-  logic [2:0]  skid_count;
-  logic [2:0]  skid_count_next;
+  logic [2:0]  skid_wr;
+  logic [2:0]  skid_rd;
+  logic [3:0]  skid_count;
+  logic [3:0]  skid_count_next;
   logic        cut_waiting;
   logic        skid_push;
   logic        skid_pop;
@@ -53,9 +56,9 @@ module csp_config_decoder (
 
   // Skid buffer, entries are {cut before the word, last, word}
   assign skid_push = cfg_beat_valid;
-  assign skid_pop  = (skid_count != 3'd0) && !cfg_valid;
+  assign skid_pop  = (skid_count != 4'd0) && !cfg_valid;
 
-  assign skid_count_next = skid_count + {2'd0, skid_push} - {2'd0, skid_pop};
+  assign skid_count_next = skid_count + {3'd0, skid_push} - {3'd0, skid_pop};
 
   always_ff @(posedge clk_core) begin
     if (skid_push)
@@ -70,21 +73,22 @@ module csp_config_decoder (
       skid_count  <= '0;
       cut_waiting <= 1'b0;
     end else begin
-      skid_wr     <= skid_wr + {1'b0, skid_push};
-      skid_rd     <= skid_rd + {1'b0, skid_pop};
+      skid_wr     <= skid_wr + {2'b0, skid_push};
+      skid_rd     <= skid_rd + {2'b0, skid_pop};
       skid_count  <= skid_count_next;
       cut_waiting <= (cut_waiting | cfg_beat_cut) & !skid_push;
     end
   end
 
-    // Hold lane 0 only before the skid can overflow
-  // A waiting command alone must not hold the lane, or a TICK that waits for the
-  // tracker in full traffic would stall lane 0's tones behind it.
+  // Hold lane 0 only before the skid can overflow. A TICK waits for the tracker for
+  // at most about 18 STREAMS + 75 cycles, which is less than two packet spacings, so
+  // only one packet of at most three words queues behind it, and lane 0's tones keep
+  // flowing.
   always_ff @(posedge clk_core) begin
     if (core_rst)
       cfg_hold <= 1'b0;
     else
-      cfg_hold <= skid_count_next >= 3'd2;
+      cfg_hold <= skid_count_next >= 4'(HOLD_LEVEL);
   end
 
   // Header check
