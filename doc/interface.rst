@@ -243,7 +243,7 @@ Resets
 Each reset pin must be held low for at least 64 ``clk_phy`` cycles (100 ns),
 with both clocks running.
 
-**rst_phy_n alone.** Every lane's ``ing_ready`` falls within 4 ``clk_phy`` cycles
+**rst_phy_n alone.** Every lane's ``ing_ready`` falls within 5 ``clk_phy`` cycles
 of the pin, and beats accepted before that, the one accepted at the edge where
 ``ing_ready`` falls included, but not yet taken by dispatch are discarded. Every lane's reply in progress is cut, and the rest of
 it is dropped up to its end (a beat with ``last``, a new tag or a tone index

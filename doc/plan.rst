@@ -109,7 +109,7 @@ One reset controller serves all eight lanes:
 * ``core_req`` is ``!rst_core_n`` through a two-flop synchroniser on
   ``clk_core``; ``phy_req`` is ``!rst_phy_n`` through one on ``clk_phy``.
   ``!rst_core_n`` also has a synchroniser of its own on ``clk_phy``, so that
-  ``ing_ready`` falls within 4 ``clk_phy`` cycles of either pin.
+  ``ing_ready`` falls within 5 ``clk_phy`` cycles of either pin.
 * The write side (``clk_phy``) runs a four-state machine. **RUN**: normal.
   It leaves for **STOP** when ``phy_req`` or ``core_req`` (crossed into
   ``clk_phy``) is high. In STOP ``ing_ready`` is low on every lane and nothing
