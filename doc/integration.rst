@@ -100,8 +100,7 @@ The MAC's side of the protocol
   round does not wait; one sent earlier waits for the decisions
   (*Channel sounding processor: interface*, section Ingress).
 * Space configuration packets at least 160 ``clk_phy`` cycles apart during
-  sounding, and send each TICK at that 256-cycle distance, so that lane 0
-  never holds ``ing_ready`` low.
+  sounding, so that lane 0 never holds ``ing_ready`` low.
 * The block has no status port. A refused OPEN and a malformed packet are
   dropped silently, so the MAC must keep its own record of the table. Only
   CLOSE frees a slot; an entry past its lifetime stays open and reads stale.

@@ -67,7 +67,7 @@ A reply is a run of beats on one lane with one tag and rising tone indices,
 closed by a beat with ``ing_last``. Lanes are independent and need not start
 or end together. Each lane accepts up to one beat per ``clk_phy`` cycle, and ``ing_ready`` stays
 high in sustained traffic. It is low only during and just after a reset (see `Resets`_), and on lane 0
-while the configuration decoder is full. The decoder buffers four words and
+while the configuration decoder is full. The decoder buffers eight words and
 hands each packet to the table as a command. The table takes a command in 3
 ``clk_core`` cycles, and an OPEN that waits for a draining slot in up to 80
 cycles. A TICK takes 3 + ``STREAMS`` cycles once the tracker has decided the
@@ -83,11 +83,13 @@ belong to the round that the TICK starts and do not hold it. The tracker decides
 18 ``N`` + 75 cycles. A TICK that comes at least 256 ``clk_phy`` cycles after the last
 reply of the previous round closed on every lane finds every decision made
 and does not wait. While a command waits, the decoder keeps taking words. Lane 0's
-FIFO stops draining only once two or more configuration words are queued
-behind the waiting command, and ``ing_ready[0]`` falls when that FIFO is full. A single packet therefore never holds lane 0, and neither do
-packets whose headers are at least 160 ``clk_phy`` cycles apart when each TICK
-keeps the 256 cycles after the previous round. The MAC spaces its packets
-that far during sounding.
+FIFO stops draining only once six or more configuration words are queued
+behind the waiting command, and ``ing_ready[0]`` falls when that FIFO is full.
+No command waits as long as two packet spacings of 160 ``clk_phy`` cycles, so
+only one packet of at most three words can queue behind it. A single packet
+therefore never holds lane 0, and neither do packets whose headers are at
+least 160 ``clk_phy`` cycles apart. The MAC spaces its packets that far during
+sounding.
 
 A reply ends as *cut* rather than complete when the next beat on its lane has
 a different tag or a tone index that does not rise, when a configuration beat

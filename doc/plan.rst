@@ -430,14 +430,19 @@ Configuration decoder
 Lane 0 beats whose tag is ``0xFFFF`` are configuration words. The decoder
 checks each packet's opcode and length and acts only on a whole, well-formed
 packet (see the interface document). A command waits while the table is busy, and the decoder goes on taking
-words into its four-word buffer. A packet that ``rst_phy_n`` alone cuts
+words into its eight-word buffer. A packet that ``rst_phy_n`` alone cuts
 reaches the decoder as a cut mark on the next configuration word, and the
 decoder drops the packet and skips up to and including the next word with
 ``last``. A core reset instead empties the buffer and returns the parser to
-its idle state, so the next configuration word is taken as a header. Lane 0's read side is held once two
-words wait in that buffer behind the command, for example with a further
-packet behind an OPEN that waits up to 80 ``clk_core`` cycles for a draining
-slot, and ``ing_ready`` falls when the lane's FIFO fills behind it.
+its idle state, so the next configuration word is taken as a header. Lane 0's read side is held once six
+words wait in that buffer behind the command, and ``ing_ready`` falls when
+the lane's FIFO fills behind it. The hold is registered, so the two words
+still in dispatch's pipeline also fit. The longest wait is a TICK's right
+after a round of 12 entries, at most about 18 x 12 + 75 = 291 ``clk_core``
+cycles (see Drift tracker, Ticks), which is less than two packet spacings of
+160 ``clk_phy`` cycles (427 ``clk_core`` cycles). Only one packet of at most
+three words can then queue behind the command, so packets at that spacing
+never hold the lane.
 
 Dispatch
 ~~~~~~~~
@@ -561,10 +566,9 @@ therefore find every decision made, and a TICK that comes right after the
 round still acts by about 305 cycles, before replies 256 ``clk_phy`` cycles
 after the round can start. The top bench measures 224 cycles from such a
 TICK's word to its table change with 12 entries (r21). Such an early TICK waits as long as the
-interface gives (section Ingress), and the packets behind it wait with it. An OPEN 160
-``clk_phy`` cycles behind it still acts before its own 64-cycle gap ends, but
-lane 0 can then be held for a while, so the lane-0 rule of the interface
-assumes TICKs at the 256-cycle distance. Decisions keep up with replies of 14 beats
+interface gives (section Ingress), and the packets behind it wait with it in
+the decoder's buffer without holding lane 0. An OPEN 160 ``clk_phy`` cycles
+behind it still acts before its own 64-cycle gap ends. Decisions keep up with replies of 14 beats
 or more on every lane (18 ``clk_core`` cycles each), so in sustained traffic
 a TICK waits only for the window and one or two decisions.
 
