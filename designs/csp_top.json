@@ -73,7 +73,7 @@
       "+test=framing",
       "+test=tick_round",
       "+test=open_behind_tick",
-      "+test=packet_spacing"
+      "+test=packet_spacing,early_tick"
     ]
   },
   "spec": "doc/plan.rst",

@@ -318,10 +318,11 @@ entries complete on its arrival. The findings and what followed:
        its own reply had started, so the reply was stored nowhere.
      - medium
      - The faster decisions bound the TICK's wait to about 18 ``N`` + 75
-       cycles, inside the OPEN's 64-cycle gap. Lane 0 can still be held in
-       this case, so the interface's lane-0 rule assumes TICKs at the
-       256-cycle distance.
+       cycles, inside the OPEN's 64-cycle gap. The decoder buffers eight
+       words and holds lane 0 only at six, so a packet of up to three words
+       behind such a TICK does not hold the lane.
      - top bench, ``test=open_behind_tick`` (TICK 1 cycle after the close)
+       and ``test=early_tick`` (lane 0 with a packet 160 cycles behind it)
    * - T4
      - A second reply of one entry on one lane in one round waits in the
        partition's input register until the entry's decision, and a report of

@@ -2484,6 +2484,121 @@ module csp_top_tb;
             lane0_stall_cycles, lane0_first_stall, HEADER_SPACING_CYCLES))
   endtask
 
+  // A TICK one to four cycles after a round whose loop updates all come at its
+  // end, one packet 160 cycles behind the TICK, and a 200-beat reply of an
+  // unknown tag behind that packet on lane 0. The packet is GAINS, LOOP, or an
+  // OPEN into the slot of an entry closed before the round. Lane 0 must flow
+  // while the TICK waits, and the next round must read back as the model gives it.
+  task automatic test_early_tick();
+    logic [15:0] tags[$];
+    logic [15:0] opened;
+    logic [7:0]  gains[8];
+    csp_words_t  behind;
+    string       kind;
+    longint      start;
+    longint      closed;
+    longint      ticked;
+    longint      packet_end;
+    int          round;
+    int          decided;
+    int          updates_before;
+    int          trials_held;
+    int          entries_off;
+    int          readouts;
+    comparison_t result;
+
+    for (int e = 0; e < SLOTS; e++) begin
+      tags.push_back(tag_of(e));
+      define_station(tag_of(e), 9000.0 - 250.0 * e, 0.023 + 0.0053 * e, 1.2e-4);
+    end
+    gains = '{8'd32, 8'd64, 8'd96, 8'd128, 8'd160, 8'd192, 8'd224, 8'd255};
+    trials_held = 0;
+    entries_off = 0;
+    readouts = 0;
+
+    open_tags(tags, 8'd255);
+    warm_up(tags, 2);
+    round = 2;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      // packet behind the TICK, settings at their reset values
+      case (trial % 3)
+        0: begin
+          kind = "GAINS";
+          behind = gains_packet(gains);
+        end
+        1: begin
+          kind = "LOOP";
+          behind = loop_packet(5'd1, 5'd4, 5'd12, 5'd15, 16'd1);
+        end
+        default: begin
+          kind = "OPEN";
+          opened = 16'h0C00 + 16'(trial);
+          define_station(opened, 8000.0, 0.031, -0.8e-4);
+          behind = open_packet(opened, 8'd255);
+          close_tag(tags.pop_front());
+          wait_drain();
+        end
+      endcase
+
+      // shift clk_phy against clk_core, so that the TICK meets the decisions at another phase
+      phy_stretch_ps = 211 + 157 * trial;
+      tick();
+      wait_gap();
+      lane0_stall_cycles = 0;
+      lane0_first_stall = -1;
+      count_stalls = 1'b1;
+
+      updates_before = model.decisions[DECIDE_UPDATE];
+      decided = tags.size();
+      start = phy_cycle + 4;
+      closed = start + 16 * tags.size() - 1;
+      ticked = closed + 1 + trial / 3;
+      push_rotated(tags, round, centre_tones(16), start);
+      push_word({PKT_TICK, 8'd0, 16'd0}, 1'b1, ticked);
+      foreach (behind[i])
+        push_word(behind[i], i == behind.size() - 1, i == 0 ? ticked + HEADER_SPACING_CYCLES : 0);
+      push_reply(0, FILLER_TAG, 0, centre_tones(200));
+
+      // An opened tag's reply starts 64 cycles after the OPEN's last word, ahead of the round
+      packet_end = ticked + HEADER_SPACING_CYCLES + behind.size() - 1;
+      if (kind == "OPEN") push_reply_all(opened, round + 1, short_tones(64), packet_end + GAP_CYCLES);
+      push_rotated(tags, round + 1, short_tones(64), closed + ROUND_GAP_CYCLES);
+      if (kind == "OPEN") tags.push_back(opened);
+      wait_lanes_idle();
+      count_stalls = 1'b0;
+      settle();
+
+      `CHECK(tick_close_cycle == closed && tick_cycle == ticked && last_config_cycle == packet_end,
+             ("bench scenario: round %0d closed at clk_phy cycle %0d, the TICK came at %0d and the %s packet ended at %0d, planned %0d, %0d and %0d",
+              round, tick_close_cycle, tick_cycle, kind, last_config_cycle, closed, ticked, packet_end))
+      `CHECK(tick_updates - updates_before == decided,
+             ("bench scenario: the model took %0d loop updates of round %0d before the TICK, %0d expected",
+              tick_updates - updates_before, round, decided))
+
+      if (lane0_stall_cycles != 0) trials_held++;
+      `CHECK(lane0_stall_cycles == 0,
+             ("early_tick: %s 160 cycles behind a TICK %0d cycles after the close: lane 0 stalled for %0d clk_phy cycles from cycle %0d",
+              kind, ticked - closed, lane0_stall_cycles, lane0_first_stall))
+
+      foreach (tags[e]) begin
+        read_compared(tags[e], result);
+        readouts++;
+        if (!comparison_clean(result)) entries_off++;
+        `CHECK(comparison_clean(result),
+               ("early_tick: %s 160 cycles behind a TICK %0d cycles after the close: tag %h reads %s; %s",
+                kind, ticked - closed, tags[e], comparison_text(result),
+                tags[e] == opened && kind == "OPEN" ?
+                  "the OPEN was not in force 64 cycles after its last word" :
+                  $sformatf("round %0d was not de-rotated with round %0d's decisions and the TICK",
+                            round + 1, round)))
+      end
+      round += 2;
+    end
+    $display("early_tick: lane 0 held in %0d of 12 trials, %0d of %0d readouts differ from the model",
+             trials_held, entries_off, readouts);
+  endtask
+
   task automatic run_test(input string name, input bit power_up);
     if (power_up && name != "reset_min") power_on_reset();
     case (name)
@@ -2502,6 +2617,7 @@ module csp_top_tb;
       "tick_round":       test_tick_round();
       "open_behind_tick": test_open_behind_tick();
       "packet_spacing":   test_packet_spacing();
+      "early_tick":       test_early_tick();
       default: `CHECK(0, ("unknown test %s", name))
     endcase
     wait_lanes_idle();
