@@ -239,7 +239,9 @@ module csp_top_tb;
   // Configuration commands that the table may not have taken yet. Each one
   // gets the latest time the table can take it, from the command times of
   // the interface, chained in packet order. Lane 0 may be held only while
-  // two or more configuration words sit behind one of them.
+  // six or more configuration words sit behind one of them.
+  localparam int LANE0_HOLD_WORDS = 6;
+
   typedef struct {
     realtime taken_by;
     longint  words_before;
@@ -310,7 +312,7 @@ module csp_top_tb;
            $realtime > commands_waiting[0].taken_by + RELEASE_PHY_CYCLES * PHY_PERIOD_NS)
       void'(commands_waiting.pop_front());
     foreach (commands_waiting[i])
-      if (config_words - commands_waiting[i].words_before >= 2) return 1'b1;
+      if (config_words - commands_waiting[i].words_before >= LANE0_HOLD_WORDS) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1051,8 +1053,8 @@ module csp_top_tb;
       `CHECK(ing_ready[7:1] == '1, ("ing_ready %b low outside reset", ing_ready))
       held = !ing_ready[0] && !lane0_hold_allowed();
       if (!lane0_hold_seen)
-        `CHECK(!held, ("ing_ready[0] low from clk_phy cycle %0d with fewer than two configuration words behind a waiting command",
-                       phy_cycle))
+        `CHECK(!held, ("ing_ready[0] low from clk_phy cycle %0d with fewer than %0d configuration words behind a waiting command",
+                       phy_cycle, LANE0_HOLD_WORDS))
     end
     lane0_hold_seen = held;
   end
