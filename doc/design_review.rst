@@ -342,5 +342,7 @@ entries complete on its arrival. The findings and what followed:
      - The interface held lane 0 once two words wait behind a command, the
        plan only once the decoder's buffer is full.
      - low
-     - The plan follows the interface, which is what the decoder does.
-     - top bench lane-0 monitor, ``test=packet_spacing``
+     - The plan follows the interface, which is what the decoder does. The
+       hold now comes at six words of an eight-word buffer (see T3).
+     - top bench lane-0 monitor, ``test=packet_spacing`` and
+       ``test=early_tick``

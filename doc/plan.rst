@@ -440,7 +440,7 @@ the lane's FIFO fills behind it. The hold is registered, so the two words
 still in dispatch's pipeline also fit. The longest wait is a TICK's right
 after a round of 12 entries, at most about 18 x 12 + 75 = 291 ``clk_core``
 cycles (see Drift tracker, Ticks), which is less than two packet spacings of
-160 ``clk_phy`` cycles (427 ``clk_core`` cycles). Only one packet of at most
+160 ``clk_phy`` cycles (about 425 ``clk_core`` cycles). Only one packet of at most
 three words can then queue behind the command, so packets at that spacing
 never hold the lane.
 
