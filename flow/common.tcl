@@ -62,6 +62,29 @@ proc repair_hold {args} {
     if {[info exists ::HOLD_CELLS]} { set_dont_use $::HOLD_CELLS }
 }
 
+# Port nets that meet only buffers are left alone from here on: setup repair can take a port's
+# buffer out, and sign-off wants a buffer between every port and its logic.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || ![llength [$net getITerms]]} continue
+        set buffered 1
+        foreach iterm [$net getITerms] {
+            set cells [get_lib_cells */[[[$iterm getInst] getMaster] getName]]
+            if {![llength $cells] || ![get_property [lindex $cells 0] is_buffer]} {
+                set buffered 0
+                break
+            }
+        }
+        if {$buffered} {
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "port buffers: $kept port nets kept"
+}
+
 # Same files as sign-off reads, with the same mode and corner variables.
 proc read_constraints {{corners {}}} {
     if {![llength $corners]} { set corners [stage_corners] }

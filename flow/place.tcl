@@ -15,6 +15,7 @@ with_test_controls_released {
     buffer_ports
     repair_design
 }
+keep_port_buffers
 
 # Legalisation
 detailed_placement
