@@ -229,3 +229,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 1 track on 1 gcell edge after global route (each level); 0 after detailed routing
      - 0 (router, both); no judged DRC marker
      - 23,169 (ant), 275,412 (top) die
+   * - `r22 <r22_lane0_hold.rst>`_
+     - 36a3fcf to c065c8b; whole run on 9155702
+     - both
+     - lane-0 fix (eight-word decoder buffer, hold at six words); top rebuilt; whole run from a clean clone: SIGNOFF PASS at the partition (28 checks), SIGNOFF FAIL at the top on electrical (port ing_valid[5] without its buffer), every own check passed, make signoff: FAIL; not a release
+     - +82.7 (top), +45.6 (ant), sign-off
+     - 0
+     - +9.7 (top), +8.8 (ant, shift), sign-off, FF
+     - 0 after global route at the top, 1 track on 1 gcell edge in the partition; 0 after detailed routing
+     - 0 (router, both); no judged DRC marker
+     - 23,169 (ant), 275,412 (top) die
