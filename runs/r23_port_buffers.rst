@@ -80,10 +80,25 @@ The sign-off command ran on these layouts, with its own output folders:
 At sign-off the top's setup slack is +59.8 ps and its hold slack +9.1 ps
 (r22: +82.7 and +9.7). The partition's are +45.4 and +8.8 ps.
 
+::
+
+    csp_top, --only placement,routing,grid,macros,lvs,drc:
+    PASS  placement    4 of 4 items passed, 559 s
+    PASS  grid         7 of 7 items passed, 820 s
+    PASS  macros       7 of 7 items passed, 1142 s
+    PASS  lvs          7 of 7 items passed, 1335 s
+    PASS  routing      6 of 6 items passed, 2694 s
+
+The DRC check of that run had not ended after 66 minutes and was stopped, so
+the top's DRC on this layout is not known.
+
 ``make scan-check`` passed on both routed netlists (every chain shifts
 intact, and the broken copy fails), and ``make check-final`` passed the Vt
 mix at both levels.
 
-Not run: the top's whole sign-off, the own timing checks and a whole run
-from a clean clone. These layouts are therefore not signed off, and the
+CI on a clean clone of 2a8ecd8 with an empty home passed in 958 s.
+
+Not run: the top's whole sign-off (its DRC, IR, power, function, timing
+exceptions and other checks on this layout), the own timing checks and a
+whole run from a clean clone. These layouts are therefore not signed off, and the
 main branch is not a release.
