@@ -242,10 +242,10 @@ clock tree. The record of each run is in the file named in the first column.
    * - `r23 <r23_port_buffers.rst>`_
      - 3f183be, 2a8ecd8
      - both
-     - every port net that meets only buffers is kept from placement on; both levels rebuilt in the working build; partition sign-off SIGNOFF PASS (29 checks); top sign-off only for electrical (13 of 13) and parasitics, slack and corners; not a whole run, not a release
+     - every port net that meets only buffers is kept from placement on; both levels rebuilt in the working build; partition sign-off SIGNOFF PASS (29 checks); top sign-off only for electrical (13 of 13), parasitics, slack, corners, placement, grid, macros, LVS and routing, all passed; its DRC stopped unfinished; not a whole run, not a release
      - +59.8 (top), +45.4 (ant), sign-off
      - 0
      - +9.1 (top), +8.8 (ant), sign-off, FF
      - 0 after global route at the top, 1 track on 1 gcell edge in the partition; 0 after detailed routing
-     - 0 (router, both); top DRC not run
+     - 0 (router, both); top DRC not known
      - 23,169 (ant), 275,412 (top) die
