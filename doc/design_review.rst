@@ -311,7 +311,8 @@ entries complete on its arrival. The findings and what followed:
        last entries' reports, so it acted without their decisions.
      - high
      - The TICK also waits for the entries whose reports come within 24
-       cycles of the last reply end that dispatch saw (a report takes 20).
+       cycles of the last end of an open entry's reply that dispatch saw (a
+       report takes 20).
      - top bench, ``test=tick_round``
    * - T3
      - An OPEN 160 ``clk_phy`` cycles behind such an early TICK acted after

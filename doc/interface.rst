@@ -73,8 +73,9 @@ hands each packet to the table as a command. The table takes a command in 3
 cycles. A TICK takes 3 + ``STREAMS`` cycles once the tracker has decided the
 entries of the round before it. These are the entries whose reports have
 reached the tracker when the TICK reaches the table, or reach it until 24
-``clk_core`` cycles after the last reply end that dispatch saw before then,
-which covers every reply whose last beat came before the TICK's word. The
+``clk_core`` cycles after the last end of an open entry's reply that dispatch
+saw before then, which covers every such reply whose last beat came before the
+TICK's word (a reply of a tag that is not open brings no report). The
 TICK waits at least until that window closes. A reply that ends after the
 TICK's word may be decided before or after it. Reports that arrive later
 belong to the round that the TICK starts and do not hold it. The tracker decides one entry every 18

@@ -546,9 +546,9 @@ needs two closes on one lane within one decision.
 round before it, yet must not wait for the reports of the round that it
 starts. When a TICK reaches the sequencer, the tracker notes the entries that
 are complete, whose sums are being added or whose reports wait in the input
-registers. Dispatch marks each reply end on a lane, and a partition's report
-reaches the tracker exactly 20 cycles after its reply's last beat leaves
-dispatch, so for 24 cycles after the last such mark the tracker goes on
+registers. Dispatch marks the end of each reply of an open entry on a lane,
+and a partition's report reaches the tracker exactly 20 cycles after its
+reply's last beat leaves dispatch, so for 24 cycles after the last such mark the tracker goes on
 adding entries whose reports come in. The TICK then waits until each noted
 entry is decided, closed or dropped, and those entries are issued ahead of
 any others. Reports of the next round cannot come in that window, because its
