@@ -31,7 +31,7 @@ pin orders             ``csp_top.west.pins``, ``csp_top.east.pins``
 
 The source constraints are ``constraints/csp_top.sdc`` with
 ``constraints/grade.tcl``, which read the mode from ``SIGNOFF_MODE``. The
-views of release 1.1 come from its signed-off whole run, r21 (see the README
+views of release 1.2 come from its signed-off whole run, r24 (see the README
 and the run's record, which lists each file with its size).
 
 What the views carry, and what they leave out:
