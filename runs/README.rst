@@ -249,3 +249,13 @@ clock tree. The record of each run is in the file named in the first column.
      - 0 after global route at the top, 1 track on 1 gcell edge in the partition; 0 after detailed routing
      - 0 (router, both); top DRC not known
      - 23,169 (ant), 275,412 (top) die
+   * - `r24 <r24_release_1_2.rst>`_
+     - whole run on 6c38c9b
+     - both
+     - whole run from a clean clone of the lane-0 fix with every port buffer kept; layouts byte for byte r23's; SIGNOFF PASS at both levels (28 and 29 checks), every own check passed, make signoff: PASS; release 1.2
+     - +59.8 (top), +45.4 (ant), sign-off
+     - 0
+     - +9.1 (top), +8.8 (ant), sign-off, FF
+     - 0 after global route at the top, 1 track on 1 gcell edge in the partition; 0 after detailed routing
+     - 0 (router, both); no judged DRC marker
+     - 23,169 (ant), 275,412 (top) die
