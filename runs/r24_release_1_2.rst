@@ -124,9 +124,14 @@ new tree; the integration notes' figures list each chain's polarity.
 Hold cells at the partitions' outputs
 -------------------------------------
 
-The top's hold cells rose from r21's 3,994 to 5,012. ``make LEVEL=csp_top
-hold-diagnosis`` (the tree stage built again without hold repair, every hold
-path split into its parts) on r23's placed layout, the same as this run's,
+The top's hold cells rose from r21's 3,994 to 5,012. Counted by the
+registers that each chain of hold cells drives in the routed netlist, 1,302
+of them feed the D pins of ``g_part[].resp_data`` (836) and
+``g_part[].report_data_stage`` (466), against 954 in r21; the readout's
+stored entries (510 D, 542 scan links) and the other scan links take most of
+the rest. ``make LEVEL=csp_top hold-diagnosis`` (the tree stage built
+again without hold repair, every hold path split into its parts) on r23's
+placed layout, the same as this run's,
 and on r21's shows where: at FF, 812 register D pins lie below the flow's
 8 ps margin (r21: 482). All of them capture later than they launch, by 94 ps
 on average, and the worst are the registers that take the partitions'
@@ -136,7 +141,8 @@ ps, its view gives about 137 ps from that pin to the output, and the top's
 capturing register is clocked at about 364 ps (r21: 198, 137 and 356 ps).
 The hold cells there make up the top's tree placing those registers later
 than the partitions' clock pins; a tree that clocked them about 25 ps
-earlier, or the partitions' pins later, would need few of them. This was
+earlier, or the partitions' pins later, should need fewer of them (not
+tried). This was
 not changed in 1.2: it costs cells and leakage, not timing.
 
 CI on a clean clone of 33c382a (6c38c9b and one documents commit) with an
